@@ -1,0 +1,180 @@
+Jackstay-RDO interface
+======================
+
+The block has three valid/ready links on ``clk``, an AXI4-Lite slave on
+``aclk``, two synchronous active-low resets and the scan ports. A transfer
+takes place on a rising edge of its clock where both valid and ready are
+high. A source never waits for ready before raising valid, and holds valid and
+its data until the transfer.
+
+Ports
+-----
+
+=================  ===  ======  ======  =====================================================
+port               dir  width   clock   meaning
+=================  ===  ======  ======  =====================================================
+clk                in   1               core clock, 909 ps
+aclk               in   1               AXI4-Lite clock, clk divided by two, rising edges aligned
+rst_n              in   1       clk     synchronous reset of the clk domain, active low
+aresetn            in   1       aclk    synchronous reset of the aclk domain, active low
+res_valid          in   1       clk     residual beat offered
+res_ready          out  1       clk     residual beat accepted
+res_data           in   128     clk     eight 16-bit residual samples
+res_header         in   24      clk     candidate header, read on beats with sop set
+lvl_valid          out  1       clk     level word offered
+lvl_ready          in   1       clk     level word accepted
+lvl_data           in   64      clk     four 16-bit levels of the winner
+lvl_last           out  1       clk     last word of the TU
+lvl_candidate      out  4       clk     winner's candidate index, held through the TU
+lvl_cost           out  32      clk     winner's cost, held through the TU
+lvl_tag            out  8       clk     TU tag from res_header, held through the TU
+rt_valid           in   1       clk     rate-table word offered
+rt_ready           out  1       clk     rate-table word accepted
+rt_data            in   32      clk     header word or table entry
+rt_last            in   1       clk     last word of a refresh burst
+s_axi_aw*          in   12      aclk    write address (awvalid, awready, awaddr)
+s_axi_w*           in   32      aclk    write data (wvalid, wready, wdata, wstrb)
+s_axi_b*           out  2       aclk    write response (bvalid, bready, bresp)
+s_axi_ar*          in   12      aclk    read address (arvalid, arready, araddr)
+s_axi_r*           out  32      aclk    read data (rvalid, rready, rdata, rresp)
+scan_en            in   1               scan shift enable, 0 in functional mode
+scan_in            in   18              scan chain inputs
+scan_out           out  18              scan chain outputs
+=================  ===  ======  ======  =====================================================
+
+(``lvl_data`` is an output.) The fields of ``res_header``, the packing of
+residuals and levels and the refresh burst are defined in
+``doc/specification.rst``.
+
+Residual link
+-------------
+
+``res_ready`` is low while the clk domain is in reset, and after every reset
+of the clk domain it stays low until a complete refresh has been written into
+every lane. After a reset the block discards accepted beats until one with
+``sop`` set and ``cand`` equal to 0, which starts a TU. A beat without ``sop``
+where a candidate should start, or with ``sop`` inside a candidate, is
+discarded and sets ``ERRORS.res_framing``. The block then waits for the next
+beat with ``sop`` set and ``cand`` equal to 0.
+
+At most two TUs are open inside the block at once, a TU being open from its
+first beat until its last level word has left on ``lvl_``. The first beat of
+a third TU waits with ``res_ready`` low. ``res_ready`` is also low while a
+refresh is waiting or being written (see below).
+
+Level link
+----------
+
+Each TU gives exactly N*N/4 words on ``lvl_``, the last with ``lvl_last``
+set, in the order in which the TUs started on ``res_``. ``lvl_candidate``,
+``lvl_cost`` and ``lvl_tag`` are valid with every word and constant through a
+TU. ``lvl_ready`` may stay low for any time. Note that a refresh can wait for
+``lvl_`` to drain, because the lanes' level buffers fill up behind it, so the
+entropy coder must keep taking words on ``lvl_`` while it waits for
+``rt_ready`` during a burst.
+
+Rate-table link
+---------------
+
+A refresh is one burst of 129 words: a header word with ``rt_data[31]`` set,
+then 128 entries with ``rt_data[31]`` clear, the last one with ``rt_last``
+set. The block accepts the header word at once, then holds ``rt_ready`` low
+while dispatch finishes the TU that it is sending, stops at the TU boundary,
+and every lane finishes RDOQ on every candidate that it holds. The entries are
+then accepted at up to one a cycle and written into all four lanes. Dispatch
+resumes after the last entry. A refresh that arrives while no TU is being sent
+waits only for the lanes.
+
+A burst with too few or too many entries, or an entry with ``rt_data[31]``
+set, sets ``ERRORS.rt_length``. The tables are then incomplete and
+``res_ready`` stays low until a complete burst has been written. A word with
+``rt_data[31]`` clear where a header is expected is discarded.
+
+After a reset of the clk domain the loader discards words until one with
+``rt_data[31]`` set, so the tail of a burst cut by the reset is never taken as
+a refresh, while a whole burst that starts in the first cycle after the reset
+is taken whole.
+
+AXI4-Lite slave
+---------------
+
+The slave takes one access at a time. A write needs both its address and its
+data, which may arrive in either order or together. Reads and writes are
+served in turn, and a read waits for a write in progress. All registers are 32
+bits wide at word addresses. An address with ``addr[1:0]`` not zero gets
+SLVERR, and an address outside the map gets DECERR with read data 0. ``wstrb``
+selects the bytes written. While ``aresetn`` is low every ready and valid of
+the slave is low.
+
+=======  =============  ======  ===========  ================================================
+offset   name           access  reset        contents
+=======  =============  ======  ===========  ================================================
+0x000    ID             RO      0x4A520001   block identifier and version
+0x004    CTRL           RW      0x00000001   [0] rdoq_en; [8] count_clear, write 1, reads 0
+0x008    LAMBDA         RW      0x00000100   [23:0] lambda, unsigned, 8 fractional bits
+0x00C    RDOQ_WEIGHT    RW      0x00000400   [15:0] RDOQ distortion weight w
+0x010    STATUS         RO      0x00000000   [0] tables_valid, [1] refresh_waiting, [2] busy
+0x014    ERRORS         RW1C    0x00000000   [0] res_framing, [1] rt_length, [2] lane_error
+0x018    TU_COUNT       RO      0x00000000   TUs whose last word has left on lvl_
+0x01C    CAND_COUNT     RO      0x00000000   candidates dispatched to the lanes
+0x020    REFRESH_COUNT  RO      0x00000000   complete refreshes written
+=======  =============  ======  ===========  ================================================
+
+CTRL, LAMBDA and RDOQ_WEIGHT live on ``aclk``. Dispatch samples them when it
+sends the first beat of a TU, and every candidate of that TU is priced with
+those values, so a write during a TU takes effect at the next TU. STATUS,
+ERRORS and the counters live on ``clk`` and a read samples them. Their reset is
+``rst_n``. Each event is counted on the ``clk`` edge at which it happens, so
+events on consecutive ``clk`` cycles are all counted.
+
+Writing 1 to ``CTRL.count_clear`` clears TU_COUNT, CAND_COUNT and
+REFRESH_COUNT exactly once, a few ``clk`` cycles after the write response.
+Writing 1 to a bit of ERRORS clears it in the same way. An event in the cycle
+in which the clear acts is counted after the clear. A clear written while the
+clk domain is in reset has no effect.
+
+Resets
+------
+
+Both resets are synchronous and active low. Every unit on ``clk`` enters and
+leaves reset exactly four ``clk`` cycles after ``rst_n`` changes at the pin,
+so that dispatch, the rate-table loader and the lanes leave reset in the same
+cycle. The AXI4-Lite slave and its registers enter and leave reset two
+``aclk`` cycles after ``aresetn`` changes.
+
+A reset of the clk domain alone empties the lanes, dispatch, the decision and
+the winner buffers, drops every open TU and every level word not yet taken,
+clears STATUS, ERRORS and the counters, and marks the rate tables incomplete
+although the memories keep their contents. The registers on ``aclk`` keep
+their values, and an AXI access in progress completes normally.
+
+A reset of the aclk domain alone returns CTRL, LAMBDA and RDOQ_WEIGHT to their
+reset values and ends any AXI access without a response. The clk domain goes
+on, and the TU being dispatched keeps the values that it sampled. A clear that
+was written before the reset and has not acted yet is lost.
+
+In the first cycle after a reset ends a port accepts a transfer under its
+ordinary rules: ``rt_ready`` and the AXI4-Lite ready signals may be high in
+that cycle, and ``res_ready`` rises once a refresh has landed.
+
+Clock ports
+-----------
+
+``clk`` and ``aclk`` come from one source through separate branches outside
+the block, so their edges at the two ports can differ. The chip must keep the
+skew between the rising edges of ``clk`` and ``aclk`` at the ports within 20 ps
+in functional mode and within 50 ps in shift mode, where ``aclk`` bypasses the
+divider. The SDCs add this skew to the uncertainty of every path between the
+two clocks, on top of the 27 ps setup and 8 ps hold uncertainty, so that a path
+between the clocks is safe at any skew up to the limit. Inside the block the
+``aclk`` tree is built to the insertion delay of the ``clk`` tree at the top's
+registers.
+
+Scan
+----
+
+In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. Chains 0 and 1
+hold the top's own registers on ``clk`` and ``aclk``, and chains 2 to 17 are
+the four lanes' chains in order (lane 0 chains 0 to 3 first). Every chain
+holds registers of one clock only. The scan chain outputs are low in the RTL
+and are connected when chains are stitched after placement.

@@ -1,0 +1,373 @@
+Jackstay-RDO specification
+==========================
+
+Jackstay-RDO prices the candidates of each HEVC transform unit (TU) after SATD
+pre-selection and keeps the cheapest one. The prediction engine sends every
+candidate as a block of residuals. Four identical lanes transform, quantize with
+RDOQ, reconstruct and measure the candidates, and the top keeps the levels of
+the cheapest candidate of each TU and streams them to the entropy coder. The
+block is built in ASAP7 for 1.1 GHz. A lane (``rdo_lane``) is a hardened
+partition placed four times in the top (``rdo_top``).
+
+This document is the specification. The reference model in ``model/`` computes
+every number defined here bit for bit, and the testbench compares the RTL with
+it. Port and register details are in ``doc/interface.rst``.
+
+Overview
+--------
+
+.. code-block:: text
+
+   res_ --> rdo_dispatch --cand_--> 4 x rdo_lane --cost_--> rdo_decide
+                 ^                     |   ^                    |
+   rt_  --> rdo_rate_load --rtw_-------+   +--lvl_ request------+
+                                       |                        |
+                                       +--lvl_ words--> rdo_winner_buf --> lvl_
+   s_axi_ --> rdo_regs (aclk) --cfg_--> lanes (latched per TU)
+
+A candidate crosses the shared ``cand_`` bus at one beat per cycle into one
+lane. Inside the lane the forward transform (``rdo_fwd_xform``) writes the
+coefficients back into its transpose pair, RDOQ (``rdo_quant``) reads them in
+reverse scan order and chooses one level per cycle, the chosen levels go to the
+level buffer (``rdo_level_buf``), and the dequantization error goes to the
+inverse transform (``rdo_inv_xform``), whose output the cost unit
+(``rdo_cost``) squares and sums. The lane reports the cost, the top compares it
+with the best candidate of the TU so far, and the lane either streams the
+candidate's levels to the top's winner buffer (keep) or frees them (drop).
+
+Clocks and sizes
+----------------
+
+========  =======  ============  ============  ======================================
+clock     port     func period   shift period  registers
+========  =======  ============  ============  ======================================
+clk       clk      909 ps        10 ns         lanes, dispatch, loader, decision, winner buffer, counters
+aclk      aclk     1818 ps       10 ns         AXI4-Lite slave and its registers
+========  =======  ============  ============  ======================================
+
+``aclk`` is ``clk`` divided by two outside the block, with rising edges
+aligned. Paths between the two clocks are ordinary synchronous paths of one
+``clk`` period. The sizing parameter ``MULTIPLIERS`` (``rdo_pkg``, 3 to 6) sets
+the multipliers of each transform engine.
+
+Candidate format
+----------------
+
+Residuals arrive on ``res_data`` as eight 16-bit samples a beat, in raster
+order (x fastest). Sample ``i`` of a beat is ``res_data[16*i+15:16*i]``, and
+only its bits ``[8:0]`` are used, as a two's complement value in -256 to 255.
+A candidate of size N x N takes N*N/8 beats: 2, 8, 32 and 128 beats for 4x4,
+8x8, 16x16 and 32x32.
+
+The header ``res_header[23:0]`` is read on the first beat of each candidate,
+which has ``sop`` set. On the other beats only ``sop`` is read, and it must be
+0.
+
+=========  =========  ==========================================================
+bits       field      meaning
+=========  =========  ==========================================================
+[1:0]      size       log2(N) - 2: 0 for 4x4, 1 for 8x8, 2 for 16x16, 3 for 32x32
+[2]        chroma     0 luma, 1 chroma
+[8:3]      qp         quantization parameter, 0 to 51
+[9]        intra      1 for intra; with luma and 4x4 it selects the DST
+[13:10]    cand       candidate index within the TU, counting from 0
+[14]       last       1 on the last candidate of the TU
+[15]       sop        1 on the first beat of every candidate
+[23:16]    tag        TU tag, returned with the decision and never interpreted
+=========  =========  ==========================================================
+
+The candidates of one TU arrive back to back with ``cand`` counting 0, 1, 2
+and so on, the last one with ``last`` set, and all of them have the same size,
+component and intra flag. A TU has at most 16 candidates. The QP may differ
+between candidates. Each candidate is priced with its own QP.
+
+Forward transform
+-----------------
+
+We use the integer DCT of the HEVC standard for N = 4, 8, 16 and 32, and its
+4x4 DST for intra luma 4x4 TUs. ``T`` is the standard N-point matrix (``T[0][j]
+= 64``), with rows indexed by frequency ``k``. With ``n = log2(N)`` the first
+stage runs over rows and the second over columns, each with a rounding shift
+(``>>`` is an arithmetic shift, rounding towards minus infinity):
+
+.. code-block:: text
+
+   s1 = n - 1                       (1 for 4x4)
+   s2 = n + 6
+   tmp[y][k] = (sum_j T[k][j] * r[y][j]   + (1 << (s1 - 1))) >> s1
+   C[k][x]   = (sum_j T[k][j] * tmp[j][x] + (1 << (s2 - 1))) >> s2
+
+``C[k][x]`` is the coefficient at horizontal frequency ``x`` and vertical
+frequency ``k``. In the scan below it is position ``(x, y = k)``. With inputs
+in -256 to 255 every ``tmp`` and ``C`` fits in 16 bits, so no clipping is
+applied. The engine computes each N-point transform by partial butterfly. An
+8-point transform takes 24 multiplications (16 odd, 4 even-odd, 4 even-even), a
+16-point 88, a 32-point 344, a 4-point 8 and the 4-point DST 16.
+
+Scan order
+----------
+
+Positions are scanned diagonally up-right within each 4x4 coefficient group,
+and the groups are scanned the same way over the TU. In a 4x4 array, diagonal
+``d = x + y`` runs from 0 to 6, and within each diagonal ``y`` falls from
+``min(d, 3)`` to ``max(0, d - 3)``:
+
+.. code-block:: text
+
+   scan position:  0      1      2      3      4      5      6      7  ...
+   (x, y):         (0,0)  (0,1)  (1,0)  (0,2)  (1,1)  (2,0)  (0,3)  (1,2) ...
+
+The group index ``g`` runs over the (N/4) x (N/4) groups in the same order, and
+scan index ``s = 16*g + p``, where ``p`` is the position within the group.
+RDOQ processes ``s`` from ``N*N - 1`` down to 0, one coefficient a cycle. The
+processing index ``i = N*N - 1 - s`` counts from 0.
+
+Quantization and RDOQ
+---------------------
+
+For a coefficient ``C`` with magnitude ``a = |C|`` and the candidate's QP:
+
+.. code-block:: text
+
+   QSCALE  = {26214, 23302, 20560, 18396, 16384, 14564}
+   q       = QSCALE[qp % 6]
+   qbits   = 21 + qp / 6 - n
+   ld      = a * q
+   L       = (ld + (1 << (qbits - 1))) >> qbits
+   e(l)    = min(|ld - (l << qbits)| >> (qbits - 7), 4095)
+   D(l)    = (e(l) * e(l) * w) >> 16          w = the rdoq weight, 16 bits
+   J(l)    = D(l) + R(l)
+
+``R(l)`` is the rate of level ``l`` in 1/256 bit, from the rate tables:
+
+.. code-block:: text
+
+   R(0) = sig[sctx].bin0
+   R(l) = sig[sctx].bin1 + gt1[gctx].bin(l > 1) + 256 + (l >= 2 ? 256 * esc(l - 2) : 0)
+   esc(v) = 2 * floor(log2(v + 1)) + 1
+
+The candidates are 0 when ``L = 0``, 0 and 1 when ``L = 1``, and 0, L-1 and L
+otherwise. The level with the lowest ``J`` wins, and on equal ``J`` the smaller
+level wins. With RDOQ disabled (``CTRL.rdoq_en = 0``) the level is ``L``. The
+level takes the sign of ``C``.
+
+Contexts
+~~~~~~~~
+
+The greater-than-one state ``c1`` (0 to 3) is set to 1 at the start of every
+coefficient group. After each decided level ``l`` it becomes 0 if ``l > 1``,
+rises by one if ``l = 1`` and ``c1`` is 1 or 2, and otherwise stays.
+
+Each group has a context set. With ``g`` its group index,
+``c1_prev`` the value of ``c1`` after the last decision of the group processed
+just before it (1 for the first group processed):
+
+.. code-block:: text
+
+   base   = (g > 0) ? 2 : 0                 (frozen design, luma and chroma)
+   ctxSet = base + (c1_prev == 0 ? 1 : 0)
+   gctx   = (chroma ? 16 : 0) + 4 * ctxSet + c1
+
+Note that the frozen design gives chroma the luma offset of 2 for every group
+but the first. The ECO in ``eco/`` changes chroma to ``base = 0``, as in the
+standard, and keeps the increment.
+
+The significance context ``sctx`` follows the standard's rule for the diagonal
+scan. The coded flag of a group is 1 when any of its levels is nonzero. With
+``(xS, yS)`` the group's place, ``(xP, yP)`` the position within the group,
+``right`` and ``below`` the coded flags of the groups at ``(xS+1, yS)`` and
+``(xS, yS+1)`` (0 outside the TU):
+
+.. code-block:: text
+
+   4x4 TU:           sig = MAP4[4*y + x]    MAP4 = {0,1,4,5,2,3,4,5,6,6,8,8,7,7,8,8}
+   DC (x = y = 0):   sig = 0
+   otherwise:        pattern = right + 2*below
+                     pattern 0: sig = (xP+yP == 0) ? 2 : (xP+yP < 3) ? 1 : 0
+                     pattern 1: sig = (yP == 0) ? 2 : (yP == 1) ? 1 : 0
+                     pattern 2: sig = (xP == 0) ? 2 : (xP == 1) ? 1 : 0
+                     pattern 3: sig = 2
+                     luma:   sig += ((xS, yS) != (0, 0)) ? 3 : 0
+                             sig += (n == 3) ? 9 : 21
+                     chroma: sig += (n == 3) ? 9 : 12
+   sctx = chroma ? 27 + sig : sig
+
+The rate of a TU, ``R_total``, is the sum of ``R`` of every chosen level with
+the contexts in which it was chosen.
+
+One-cycle loop
+~~~~~~~~~~~~~~
+
+The level decided in one cycle sets ``c1``, which selects the gt1 rate of the
+next coefficient. RDOQ prices every coefficient a few cycles ahead for each of
+the four values of ``c1`` and stores the winner of each, so that the loop cycle
+holds only a 4:1 select and the update of ``c1``. The first coefficient of a
+group starts at ``c1 = 1``, but its ``ctxSet`` and, where the group just decided
+is its right or lower neighbour, its significance pattern are known only after
+the last decision of that group. It is therefore priced for the four outcomes
+of those two bits, with the gt1 entries of both possible context sets
+prefetched into registers during the group before, and the loop cycle selects
+among them in the same way. RDOQ never stalls at a group boundary.
+
+Dequantization and distortion
+-----------------------------
+
+.. code-block:: text
+
+   DQSCALE = {40, 45, 51, 57, 64, 72}
+   C'      = clip16((level * 16 * DQSCALE[qp % 6] << (qp / 6) + (1 << (n + 2))) >> (n + 3))
+   err     = clip16(C - C')
+
+``clip16`` saturates to -32768 to 32767. The inverse transform of the error
+runs over columns first and rows second:
+
+.. code-block:: text
+
+   t2[y][x]  = clip16((sum_k T[k][y] * err[k][x] + 64) >> 7)
+   eps[y][x] = clip16((sum_k T[k][x] * t2[y][k] + 2048) >> 12)
+   SSE       = sum over x, y of eps[y][x] ** 2
+
+The forward transform scales by 2^(7-n) and the inverse by 2^(n-7), so the
+inverse transform of the coefficient error equals the residual error up to the
+rounding of the integer transforms. The lane keeps no copy of the residual.
+
+Cost and decision
+-----------------
+
+.. code-block:: text
+
+   cost = min(SSE + ((lambda * R_total) >> 16), 2**32 - 1)
+
+``lambda`` is ``LAMBDA`` (unsigned, 8 fractional bits, SSE per bit). The winner
+of a TU is the candidate with the lowest cost, and on equal cost the one with
+the lower candidate index. Costs that arrive in the same cycle are compared as
+one minimum, so the order of arrival never changes the winner.
+
+Level stream
+------------
+
+A candidate's levels are packed four to a 64-bit word in processing order.
+Word ``w`` holds the levels of processing indices ``4w`` to ``4w+3``, index
+``i`` in bits ``[16*(i%4)+15 : 16*(i%4)]`` as a 16-bit two's complement value.
+A TU gives N*N/4 words. TUs leave on ``lvl_`` in the order of their first
+dispatch, each with its winner's candidate index, cost and tag.
+
+Rate tables
+-----------
+
+Each lane holds a copy of two tables of 64 entries of 28 bits: ``sig``
+(addressed by ``sctx``, 0 to 41 used) and ``gt1`` (addressed by ``gctx``, 0 to
+31 used). An entry holds the cost of bin value 0 in bits ``[13:0]`` and of bin
+value 1 in bits ``[27:14]``, unsigned, in 1/256 bit.
+
+A refresh on ``rt_`` is one burst of 129 words: a header word with ``data[31]
+= 1``, then the 64 ``sig`` entries and the 64 ``gt1`` entries in address order,
+each with ``data[31] = 0`` and the entry in ``data[27:0]``. ``rt_last`` marks
+the last word. An entry's address is its place in the burst.
+
+Units
+-----
+
+Lane
+~~~~
+
+==============  ==========================  ===================  =========================================
+unit            module                      memories             job
+==============  ==========================  ===================  =========================================
+forward         rdo_fwd_xform               ft0, ft1             intake into the pair, row and column pass
+RDOQ            rdo_quant                   sig, gt1             levels, rate, dequantization error
+inverse         rdo_inv_xform               it0, it1             column and row pass of the error
+cost            rdo_cost                    none                 SSE, cost, cost queue
+level buffer    rdo_level_buf               lv0, lv1             chosen levels until keep or drop
+==============  ==========================  ===================  =========================================
+
+Top
+~~~
+
+==============  ==================  =====================================================
+unit            module              job
+==============  ==================  =====================================================
+dispatch        rdo_dispatch        candidates from ``res_`` to lanes, TU slots, cfg_
+rate tables     rdo_rate_load       refresh bursts from ``rt_`` to every lane
+decision        rdo_decide          best cost per TU, keep or drop to the lanes
+winner levels   rdo_winner_buf      wl0, wl1, one per open TU, streamed on ``lvl_``
+registers       rdo_regs            AXI4-Lite slave on ``aclk``, counters on ``clk``
+reset           rdo_reset_tree      registered reset fan-out, one branch per lane
+==============  ==================  =====================================================
+
+Memories
+~~~~~~~~
+
+Every macro sits behind a wrapper (``rdo_sram_*``) whose behavioural model
+reads the word addressed at the clock edge onto the output after the edge, and
+returns the old contents when reading and writing one address in one cycle.
+
+===========  ====================  ======  =====================================
+instance     macro                 count   use
+===========  ====================  ======  =====================================
+ft0, ft1     fakeregfile_128x64    2       residual rows, then row results, then coefficients
+it0, it1     fakeregfile_128x64    2       dequantization error, then column results
+sig, gt1     fakeram7_64x28        2       rate tables
+lv0, lv1     fakeram_256x64        2       chosen levels, 512 words as one ring
+wl0, wl1     fakeram_256x64        2       (top) winner levels of the open TUs
+===========  ====================  ======  =====================================
+
+The word layout of a block of N x N samples in a transpose pair uses word
+``(r, c)`` for ``r = 0..N-1`` and ``c = 0..N/4-1``, each holding four 16-bit
+samples. Words with even ``r`` are in the first macro of the pair and odd ``r``
+in the second, so that a pass reading a column takes one word from each macro
+every cycle.
+
+Lane internals
+--------------
+
+``rdo_lane`` registers every input port before any logic, drives every output
+port from a register, and pipelines ``rst_n`` through two registers
+(``LANE_RESET_STAGES``) before the units see it. The units talk over these
+internal links. Positions are ``pos = k*N + x`` for coefficient ``C[k][x]``.
+
+=====================  =================  ======================================================
+link                   direction          signals and rules
+=====================  =================  ======================================================
+intake                 lane -> fwd        ``cand_*`` and ``cfg_*`` after the port registers; fwd
+                                          drives ``cand_ready[s]``, room for a whole candidate of
+                                          size ``s``, and latches ``cfg_*`` with each header
+block                  fwd -> quant       ``blk_valid``, ``blk_header[14:0]``, ``blk_lambda``,
+                                          ``blk_weight``, ``blk_rdoq_en`` for the oldest block not
+                                          yet taken; quant pulses ``blk_take`` to take it and
+                                          ``blk_done`` when it has read the oldest taken block;
+                                          at most two blocks are taken at once
+coefficient read       quant -> fwd       ``coef_rd_en``, ``coef_rd_blk`` (0 oldest taken, 1 the
+                                          next), ``coef_rd_pos[9:0]``; ``coef_rd_data[15:0]``
+                                          returns exactly ``COEF_RD_LATENCY`` (3) cycles later and
+                                          is never refused
+error write            quant -> inv       ``err_valid``, ``err_first`` with ``err_size[1:0]`` and ``err_dst``,
+                                          ``err_pos[9:0]``, ``err_data[15:0]``, ``err_last``; one a
+                                          cycle, never refused; inv drives ``err_room[s]``, room
+                                          for a whole block of size ``s``
+level write            quant -> lvbuf     ``lvw_valid``, ``lvw_first`` with ``lvw_size[1:0]``,
+                                          ``lvw_level[15:0]``, ``lvw_last``; one a cycle in
+                                          processing order, never refused; lvbuf drives
+                                          ``ring_room[s]``
+rate                   quant -> cost      ``rate_valid`` once a block after its last decision,
+                                          with ``rate_total[25:0]``, ``rate_lambda[23:0]``,
+                                          ``rate_candidate[3:0]``, ``rate_slot``
+residual error         inv -> cost        ``eps_valid[3:0]`` with ``eps_data[3:0][15:0]``, up to
+                                          four samples a cycle, and ``eps_end`` with the last
+                                          samples of a block
+rate-table write       lane -> quant      ``rtw_*`` after the port registers
+level request          lane -> lvbuf      ``lvl_req_valid``, ``lvl_req_keep`` after the port
+                                          registers; one request for each cost, in cost order
+=====================  =================  ======================================================
+
+RDOQ starts a block only when ``err_room`` and ``ring_room`` show room for
+it, and from then on produces one decision a cycle. The room flags are
+registered and fall in the cycle after the first write of a block, so RDOQ
+leaves at least one cycle between the first writes of two blocks. The cost
+unit pairs rates and SSE values in block order.
+
+``stat_rdoq_idle`` is high when the lane holds no candidate in intake, the
+forward transform or RDOQ. ``stat_idle`` is high when the lane holds nothing
+at all, including levels waiting for a request. ``stat_error`` pulses for a
+candidate beat with no room, a ``cand_last`` at the wrong beat, or a level
+request with no cost outstanding.
