@@ -61,7 +61,8 @@ A candidate of size N x N takes N*N/8 beats: 2, 8, 32 and 128 beats for 4x4,
 
 The header ``res_header[23:0]`` is read on the first beat of each candidate,
 which has ``sop`` set. On the other beats only ``sop`` is read, and it must be
-0.
+0. The other header bits of those beats, and bits ``[15:9]`` of every sample,
+are ignored.
 
 =========  =========  ==========================================================
 bits       field      meaning
@@ -192,8 +193,14 @@ scan. The coded flag of a group is 1 when any of its levels is nonzero. With
                      chroma: sig += (n == 3) ? 9 : 12
    sctx = chroma ? 27 + sig : sig
 
+The offsets for luma and chroma apply only in the last branch, so a 4x4 TU
+and the DC position take the plain values, as in the standard. Note that
+``c1_prev`` comes from the group processed just before even when all its
+levels are zero, in which case it is 1 and gives no increment.
+
 The rate of a TU, ``R_total``, is the sum of ``R`` of every chosen level with
-the contexts in which it was chosen.
+the contexts in which it was chosen. With RDOQ disabled the rate is summed in
+the same way.
 
 One-cycle loop
 ~~~~~~~~~~~~~~
@@ -215,7 +222,7 @@ Dequantization and distortion
 .. code-block:: text
 
    DQSCALE = {40, 45, 51, 57, 64, 72}
-   C'      = clip16((level * 16 * DQSCALE[qp % 6] << (qp / 6) + (1 << (n + 2))) >> (n + 3))
+   C'      = clip16((((level * 16 * DQSCALE[qp % 6]) << (qp / 6)) + (1 << (n + 2))) >> (n + 3))
    err     = clip16(C - C')
 
 ``clip16`` saturates to -32768 to 32767. The inverse transform of the error
@@ -262,7 +269,8 @@ value 1 in bits ``[27:14]``, unsigned, in 1/256 bit.
 
 A refresh on ``rt_`` is one burst of 129 words: a header word with ``data[31]
 = 1``, then the 64 ``sig`` entries and the 64 ``gt1`` entries in address order,
-each with ``data[31] = 0`` and the entry in ``data[27:0]``. ``rt_last`` marks
+each with ``data[31] = 0`` and the entry in ``data[27:0]``. The other bits of
+the header word and bits ``[30:28]`` of an entry are ignored. ``rt_last`` marks
 the last word. An entry's address is its place in the burst.
 
 Units
