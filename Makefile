@@ -1,0 +1,167 @@
+# Jackstay-RDO build
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+OPENROAD ?= openroad
+# Runs repeat exactly only at a fixed thread count.
+NUM_CORES := 8
+RUN ?= base
+
+LANE_RTL ?= $(shell $(PYTHON) scripts/rtl_files.py rdo_lane)
+TOP_RTL ?= $(shell $(PYTHON) scripts/rtl_files.py rdo_top)
+LANE_RTL := $(LANE_RTL)
+TOP_RTL := $(TOP_RTL)
+
+LANE := build/flow-lane/$(RUN)
+TOP := build/flow-top/$(RUN)
+LANE_VIEWS := $(LANE)/views
+
+# DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless
+# it comes from the command line. Scan flops and clock gates are barred from
+# mapping in synthesis and may be resized after it.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+ORFS_LANE = $(ORFS) DESIGN_CONFIG=flow/rdo_lane/config.mk LANE_RTL="$(LANE_RTL)" \
+  WORK_HOME=$(LANE) RESULTS_DIR=$(LANE)/results LOG_DIR=$(LANE)/logs \
+  REPORTS_DIR=$(LANE)/reports OBJECTS_DIR=$(LANE)/objects
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=flow/rdo_top/config.mk TOP_RTL="$(TOP_RTL)" LANE_VIEWS=$(LANE_VIEWS) \
+  WORK_HOME=$(TOP) RESULTS_DIR=$(TOP)/results LOG_DIR=$(TOP)/logs \
+  REPORTS_DIR=$(TOP)/reports OBJECTS_DIR=$(TOP)/objects
+
+.PHONY: all synth-lane floorplan-lane global-place-lane place-lane views-lane check-lane \
+  synth-top floorplan-top global-place-top place-top check-top ci-flow clean FORCE
+all: place-top
+
+# Stages rerun when the content of their inputs changes, not their dates.
+# Each stage keeps a hash of its inputs, the previous stage's hash among
+# them, and rewrites it only when it differs.
+file_hash = $(shell cat $(1) /dev/null | sha1sum | cut -c1-16)
+text_hash = $(shell echo '$(1)' | sha1sum | cut -c1-16)
+# the part of a config.mk before its first stage heading, and one stage
+config_part = $(shell awk 'BEGIN { keep = 1 } /^\# (synthesis|floorplan|placement)$$/ { keep = ($$0 == "\# $(2)") } keep' $(1) | sha1sum | cut -c1-16)
+
+define stamp
+	@mkdir -p $(dir $(1))
+	@echo $(2) | cmp -s - $(1) || echo $(2) > $(1)
+endef
+
+FLOORPLAN_LIB := flow/lib/floorplan.tcl flow/lib/scan.tcl
+
+# lane
+LANE_SYNTH_HASH = $(call file_hash,$(LANE_RTL) flow/lib/synth.tcl flow/rdo_lane/flow.sdc constraints/rdo_lane.func.sdc)$(call config_part,flow/rdo_lane/config.mk,synthesis)$(call text_hash,$(SYNTH_DONT_USE))
+LANE_FLOORPLAN_HASH = $(LANE_SYNTH_HASH)$(call file_hash,flow/rdo_lane/die.tcl flow/rdo_lane/floorplan.tcl flow/rdo_lane/pdn.tcl $(FLOORPLAN_LIB))$(call config_part,flow/rdo_lane/config.mk,floorplan)$(call text_hash,$(LAYOUT_DONT_USE))
+LANE_PLACE_HASH = $(LANE_FLOORPLAN_HASH)$(call file_hash,flow/rdo_lane/chains.tcl flow/lib/supplies.tcl)$(call config_part,flow/rdo_lane/config.mk,placement)
+
+$(LANE)/synth.hash: FORCE
+	$(call stamp,$@,$(LANE_SYNTH_HASH))
+$(LANE)/floorplan.hash: FORCE
+	$(call stamp,$@,$(LANE_FLOORPLAN_HASH))
+$(LANE)/place.hash: FORCE
+	$(call stamp,$@,$(LANE_PLACE_HASH))
+
+$(LANE)/synth.done: $(LANE)/synth.hash
+	$(ORFS_LANE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth
+	$(ORFS_LANE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	$(PYTHON) scripts/vt_share.py --name rdo_lane $(LANE)/results/1_2_yosys.v | tee $(LANE)/reports/cells_synth.txt
+	touch $@
+
+$(LANE)/floorplan.done: $(LANE)/floorplan.hash $(LANE)/synth.done
+	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-floorplan
+	touch $@
+
+$(LANE)/global_place.done: $(LANE)/place.hash $(LANE)/floorplan.done
+	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(LANE)/place.done: $(LANE)/global_place.done
+	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(OPENROAD) -no_init -exit -python scripts/vt_share.py --name rdo_lane --max-slvt 35 \
+	  $(LANE)/results/3_place.odb | tee $(LANE)/reports/cells_place.txt
+	touch $@
+
+# Abstract of the placed lane for the top: a LEF, and one Liberty view a
+# corner, each written in a session of its own.
+LANE_VIEWS_HASH = $(LANE_PLACE_HASH)$(call file_hash,flow/lib/views.tcl)
+
+$(LANE_VIEWS)/views.hash: FORCE
+	$(call stamp,$@,$(LANE_VIEWS_HASH))
+
+$(LANE_VIEWS)/done: $(LANE_VIEWS)/views.hash $(LANE)/place.done
+	for corner in slow fast typical; do \
+	  $(ORFS_LANE) VIEW_CORNER=$$corner VIEWS_DIR=$(LANE_VIEWS) \
+	    RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+	touch $@
+
+synth-lane: $(LANE)/synth.done
+floorplan-lane: $(LANE)/floorplan.done
+global-place-lane: $(LANE)/global_place.done
+place-lane: $(LANE)/place.done
+views-lane: $(LANE_VIEWS)/done
+
+check-lane: $(LANE)/global_place.done
+	$(OPENROAD) -no_init -exit -python scripts/check_floorplan.py --level lane \
+	  --config flow/rdo_lane/config.mk $(LANE)/results/3_3_place_gp.odb
+	$(ORFS_LANE) CHECK_ODB=$(LANE)/results/3_3_place_gp.odb \
+	  RUN_SCRIPT=scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints run
+
+# top
+TOP_SYNTH_HASH = $(call file_hash,$(TOP_RTL) flow/lib/synth.tcl flow/rdo_top/flow.sdc constraints/rdo_top.func.sdc)$(call config_part,flow/rdo_top/config.mk,synthesis)$(call text_hash,$(SYNTH_DONT_USE))
+TOP_FLOORPLAN_HASH = $(TOP_SYNTH_HASH)$(call file_hash,$(wildcard $(LANE_VIEWS)/*.lef $(LANE_VIEWS)/*.lib) flow/rdo_top/die.tcl flow/rdo_top/floorplan.tcl flow/rdo_top/pdn.tcl $(FLOORPLAN_LIB))$(call config_part,flow/rdo_top/config.mk,floorplan)$(call text_hash,$(LAYOUT_DONT_USE))
+TOP_PLACE_HASH = $(TOP_FLOORPLAN_HASH)$(call file_hash,flow/rdo_top/chains.tcl flow/lib/supplies.tcl)$(call config_part,flow/rdo_top/config.mk,placement)
+
+$(TOP)/synth.hash: FORCE
+	$(call stamp,$@,$(TOP_SYNTH_HASH))
+$(TOP)/floorplan.hash: FORCE $(LANE_VIEWS)/done
+	$(call stamp,$@,$(TOP_FLOORPLAN_HASH))
+$(TOP)/place.hash: FORCE $(LANE_VIEWS)/done
+	$(call stamp,$@,$(TOP_PLACE_HASH))
+
+# The top's netlist has rdo_lane as a black box, so its synthesis does not
+# wait for the lane. The database is made with the lane views.
+$(TOP)/synth.done: $(TOP)/synth.hash
+	$(ORFS_TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth
+	$(ORFS_TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(TOP)/results/1_2_yosys.v
+	$(PYTHON) scripts/vt_share.py --name rdo_top $(TOP)/results/1_2_yosys.v | tee $(TOP)/reports/cells_synth.txt
+	touch $@
+
+$(TOP)/floorplan.done: $(TOP)/floorplan.hash $(TOP)/synth.done
+	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-1_synth do-floorplan
+	touch $@
+
+$(TOP)/global_place.done: $(TOP)/place.hash $(TOP)/floorplan.done
+	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(TOP)/place.done: $(TOP)/global_place.done
+	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(OPENROAD) -no_init -exit -python scripts/vt_share.py --name rdo_top --max-slvt 35 \
+	  $(TOP)/results/3_place.odb | tee $(TOP)/reports/cells_place.txt
+	touch $@
+
+synth-top: $(TOP)/synth.done
+floorplan-top: $(TOP)/floorplan.done
+global-place-top: $(TOP)/global_place.done
+place-top: $(TOP)/place.done
+
+# The top is checked once legalized: global placement leaves a few repair
+# buffers where it inserted them, which can be in the notch.
+check-top: $(TOP)/place.done
+	$(OPENROAD) -no_init -exit -python scripts/check_floorplan.py --level top \
+	  --config flow/rdo_top/config.mk $(TOP)/results/3_place.odb
+	$(ORFS_TOP) CHECK_ODB=$(TOP)/results/3_place.odb \
+	  RUN_SCRIPT=scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints run
+
+# The flow's part of CI: the lane through global placement with its checks,
+# and the early sign-off of the lane on that database and of the top on its
+# netlist.
+ci-flow: check-lane $(TOP)/synth.done
+	signoff run signoff/rdo_lane.toml --early $(LANE)/results/3_3_place_gp.odb
+	signoff run signoff/rdo_top.toml --early $(TOP)/results/1_2_yosys.v
+
+clean:
+	rm -rf $(LANE) $(TOP)
+
+FORCE:

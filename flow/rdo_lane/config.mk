@@ -1,0 +1,72 @@
+# rdo_lane, hardened once and placed four times in rdo_top
+
+export DESIGN_NAME = rdo_lane
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(LANE_RTL)
+export SDC_FILE = flow/rdo_lane/flow.sdc
+export FLOW_LIB = flow/lib
+
+# LVT gives the flops and clock buffers, and SLVT must stay under 35% of cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+MACRO_NAMES = fakeregfile_128x64 fakeram_256x64 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Repair sees the slow and the fast corner at once. The macros have one
+# typical view, used at both.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# the typical view is written for the top's power and sign-off runs
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# fakeregfile has no GDS
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = flow/lib/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 909
+# Units keep their names in the netlist and are mapped one by one, which
+# gave faster multipliers than a flat netlist.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# The stock FAx1/HAxp5 adder map and the ABC pass inside synth give slow
+# carry chains at SS, so the arithmetic is left to the final ABC pass.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+# enable groups smaller than this keep their multiplexer
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# floorplan
+# scan swap and outline, then macros, keep-out and pins, then the grid
+export PRE_FLOORPLAN_TCL = flow/rdo_lane/die.tcl
+export FOOTPRINT_TCL = flow/rdo_lane/floorplan.tcl
+export PDN_TCL = flow/rdo_lane/pdn.tcl
+# East column: 4 x 33.6 um register files, 3 gaps of 1.08 um and two core
+# margins of 1.08 um make 139.8 um. West column: 2 x 42 + 2 x 6 um, the same
+# gaps and 40 um of port window make 141.4 um. Rounded up to 2.16 um, a
+# multiple of the row height and of the M4 pitch.
+export LANE_HEIGHT = 142.56
+# The specification's 53% is held at global placement, after port buffers,
+# ties and repair have grown the scan netlist by about 12%.
+export LANE_UTILIZATION = 53
+export LANE_CELL_GROWTH = 1.12
+export LANE_CORE_MARGIN = 1.08
+export LANE_MACRO_GAP = 1.08
+# upper part of the west edge, for ports and intake
+export LANE_PORT_WINDOW = 40
+# no rows within 2 um of a macro
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+# M6 and up are left to the top
+export MAX_ROUTING_LAYER = M5
+
+# placement
+# chains stitched in placement order, supplies joined after each stage
+export POST_GLOBAL_PLACE_TCL = flow/rdo_lane/chains.tcl
+export POST_DETAIL_PLACE_TCL = flow/lib/supplies.tcl
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L

@@ -1,0 +1,62 @@
+# rdo_top with the four lanes as hardened macros
+
+export DESIGN_NAME = rdo_top
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(TOP_RTL)
+export SDC_FILE = flow/rdo_top/flow.sdc
+export FLOW_LIB = flow/lib
+
+# LVT gives the flops and clock buffers, and SLVT must stay under 35% of cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis keeps rdo_lane as a black box, so only the layout stages read
+# the lane views made by views-lane. Yosys still parses the lane's RTL, and
+# so needs the lane's macros as cells too.
+export SYNTH_BLACKBOXES = rdo_lane
+WINNER = fakeram_256x64
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(WINNER).lef $(LANE_VIEWS)/rdo_lane.lef
+export ADDITIONAL_LIBS = $(foreach macro,$(WINNER) fakeregfile_128x64 fakeram7_64x28,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Repair sees the slow and the fast corner at once.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(WINNER).lib $(LANE_VIEWS)/rdo_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(WINNER).lib $(LANE_VIEWS)/rdo_lane_fast.lib
+
+# fakeregfile has no GDS
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = flow/lib/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 909
+# units keep their names and are mapped one by one, as in the lane
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# arithmetic left to the final ABC pass, as in the lane
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+# enable groups smaller than this keep their multiplexer
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# floorplan
+# scan swap and outline, then lanes, rows, macros and pins, then the grid
+export PRE_FLOORPLAN_TCL = flow/rdo_top/die.tcl
+export FOOTPRINT_TCL = flow/rdo_top/floorplan.tcl
+export PDN_TCL = flow/rdo_top/pdn.tcl
+# Channels of 24 x 0.432 um across and 40 rows high keep every lane origin on
+# the site and track grid. Both are under the 12 um limit.
+export TOP_CHANNEL_X = 10.368
+export TOP_CHANNEL_Y = 10.8
+# no rows within 2 um of a macro
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+# M8 and M9 carry power only
+export MAX_ROUTING_LAYER = M7
+
+# placement
+# chains stitched in placement order, supplies joined after each stage
+export POST_GLOBAL_PLACE_TCL = flow/rdo_top/chains.tcl
+export POST_DETAIL_PLACE_TCL = flow/lib/supplies.tcl
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
