@@ -7,6 +7,7 @@
     "rtl/rdo_sram_1p64x28.sv",
     "rtl/rdo_cost.sv",
     "rtl/rdo_fwd_xform.sv",
+    "rtl/rdo_inv_xform.sv",
     "rtl/rdo_level_buf.sv",
     "rtl/rdo_quant.sv",
     "rtl/rdo_quant_cost.sv",
@@ -28,8 +29,9 @@
     "rtl/rdo_regs.sv",
     "rtl/rdo_regs_axi.sv",
     "rtl/rdo_reset_tree.sv",
-    "rtl/rdo_top.sv",
-    "rtl/rdo_winner_buf.sv"
+    "rtl/rdo_winner_buf.sv",
+    "rtl/rdo_slot_queue.sv",
+    "rtl/rdo_top.sv"
   ],
   "inc": [
     "rtl"
@@ -70,18 +72,18 @@
       "tests/cases/*.hex"
     ],
     "plusargs": [
-      "+test=sizes",
-      "+test=ties",
-      "+test=groups",
-      "+test=settings",
-      "+test=workload",
-      "+test=kept4x4",
-      "+test=refresh",
-      "+test=aresetn",
-      "+test=backpressure",
-      "+test=axi",
-      "+test=counters",
-      "+test=rst_n"
+      "+test=sizes +seed=1",
+      "+test=ties +seed=2",
+      "+test=groups +seed=3",
+      "+test=settings +seed=4",
+      "+test=workload +seed=5",
+      "+test=kept4x4 +seed=6",
+      "+test=refresh +seed=7",
+      "+test=aresetn +seed=8",
+      "+test=backpressure +seed=9",
+      "+test=axi +seed=10",
+      "+test=counters +seed=11",
+      "+test=rst_n +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

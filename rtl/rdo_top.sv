@@ -69,7 +69,7 @@ module rdo_top
 
   // Lane-facing nets
   logic [3:0]                         cand_valid;
-  logic [3:0][3:0]                    cand_ready;
+  logic [15:0]                        cand_ready;
   logic [RES_WIDTH-1:0]               cand_data;
   logic [LANE_HEADER_WIDTH-1:0]       cand_header;
   logic                               cand_last;
@@ -82,13 +82,12 @@ module rdo_top
   logic [RATE_ENTRY_WIDTH-1:0]        rtw_data;
   logic [3:0]                         cost_valid;
   logic [3:0]                         cost_ready;
-  logic [3:0][COST_WIDTH-1:0]         cost_value;
-  logic [3:0][3:0]                    cost_candidate;
-  logic [3:0]                         cost_slot;
+  logic [4*COST_WIDTH-1:0]            cost_value;
+  logic [15:0]                        cost_candidate;
   logic [3:0]                         lvl_req_valid;
   logic [3:0]                         lvl_req_keep;
   logic [3:0]                         lane_lvl_valid;
-  logic [3:0][LEVEL_WIDTH-1:0]        lane_lvl_data;
+  logic [4*LEVEL_WIDTH-1:0]           lane_lvl_data;
   logic [3:0]                         lane_lvl_last;
   logic [3:0]                         lane_idle;
   logic [3:0]                         lane_rdoq_idle;
@@ -101,25 +100,27 @@ module rdo_top
   logic                               tables_valid;
   logic                               hold_req;
   logic                               held;
+  logic [3:0]                         cand_push;
+  logic [2:0]                         cand_slot;
+  logic [3:0]                         queue_room;
   logic                               tu_open;
-  logic                               tu_open_slot;
+  logic [2:0]                         tu_open_slot;
+  logic [8:0]                         tu_open_base;
   logic [7:0]                         tu_open_tag;
   logic [1:0]                         tu_open_size;
   logic                               tu_close;
-  logic                               tu_close_slot;
+  logic [2:0]                         tu_close_slot;
   logic [4:0]                         tu_close_count;
-  logic [1:0]                         slot_free;
-  logic [1:0]                         slot_busy;
+  logic                               tus_open;
   logic                               cand_sent;
   logic                               framing_error;
   logic                               refresh_done;
   logic                               length_error;
   logic                               wr_valid;
-  logic                               wr_slot;
-  logic [7:0]                         wr_addr;
+  logic [8:0]                         wr_addr;
   logic [LEVEL_WIDTH-1:0]             wr_data;
   logic                               stream_start;
-  logic                               stream_slot;
+  logic [8:0]                         stream_base;
   logic [1:0]                         stream_size;
   logic [3:0]                         stream_candidate;
   logic [COST_WIDTH-1:0]              stream_cost;
@@ -149,15 +150,20 @@ module rdo_top
     .tables_valid    (tables_valid),
     .hold_req        (hold_req),
     .held            (held),
+    .cand_push       (cand_push),
+    .cand_slot       (cand_slot),
+    .queue_room      (queue_room),
     .tu_open         (tu_open),
     .tu_open_slot    (tu_open_slot),
+    .tu_open_base    (tu_open_base),
     .tu_open_tag     (tu_open_tag),
     .tu_open_size    (tu_open_size),
     .tu_close        (tu_close),
     .tu_close_slot   (tu_close_slot),
     .tu_close_count  (tu_close_count),
-    .slot_free       (slot_free),
-    .slot_busy       (slot_busy),
+    .tu_done         (tu_done),
+    .tu_done_size    (stream_size),
+    .tus_open        (tus_open),
     .cand_sent       (cand_sent),
     .framing_error   (framing_error)
   );
@@ -190,26 +196,27 @@ module rdo_top
     .cost_ready        (cost_ready),
     .cost_value        (cost_value),
     .cost_candidate    (cost_candidate),
-    .cost_slot         (cost_slot),
     .lvl_req_valid     (lvl_req_valid),
     .lvl_req_keep      (lvl_req_keep),
     .lane_lvl_valid    (lane_lvl_valid),
     .lane_lvl_data     (lane_lvl_data),
     .lane_lvl_last     (lane_lvl_last),
+    .cand_push         (cand_push),
+    .cand_slot         (cand_slot),
+    .queue_room        (queue_room),
     .tu_open           (tu_open),
     .tu_open_slot      (tu_open_slot),
+    .tu_open_base      (tu_open_base),
     .tu_open_tag       (tu_open_tag),
     .tu_open_size      (tu_open_size),
     .tu_close          (tu_close),
     .tu_close_slot     (tu_close_slot),
     .tu_close_count    (tu_close_count),
-    .slot_free         (slot_free),
     .wr_valid          (wr_valid),
-    .wr_slot           (wr_slot),
     .wr_addr           (wr_addr),
     .wr_data           (wr_data),
     .stream_start      (stream_start),
-    .stream_slot       (stream_slot),
+    .stream_base       (stream_base),
     .stream_size       (stream_size),
     .stream_candidate  (stream_candidate),
     .stream_cost       (stream_cost),
@@ -223,11 +230,10 @@ module rdo_top
     .clk               (clk),
     .rst_n             (unit_rst_n),
     .wr_valid          (wr_valid),
-    .wr_slot           (wr_slot),
     .wr_addr           (wr_addr),
     .wr_data           (wr_data),
     .stream_start      (stream_start),
-    .stream_slot       (stream_slot),
+    .stream_base       (stream_base),
     .stream_size       (stream_size),
     .stream_candidate  (stream_candidate),
     .stream_cost       (stream_cost),
@@ -277,14 +283,17 @@ module rdo_top
     .lane_idle        (lane_idle),
     .tables_valid     (tables_valid),
     .refresh_waiting  (hold_req),
-    .slot_busy        (slot_busy)
+    .tus_open         (tus_open)
   );
 
   // Top chains 0 and 1 are stitched after placement
   assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
 
-  // Lanes. The copy engine takes a level word in every cycle, so the lanes'
-  // lvl_ready is tied high.
+  // Lanes. The copy engine writes a level word in every cycle it gets one,
+  // because a write wins over the stream on its macro, so the lanes'
+  // lvl_ready is tied high. Costs are matched to TUs by the decision's slot
+  // queues, which leaves the slot bit echoed on cost_slot unused.
+  /* verilator lint_off PINCONNECTEMPTY */
   rdo_lane u_lane0 (
     .clk             (clk),
     .rst_n           (lane_rst_n[0]),
@@ -292,7 +301,7 @@ module rdo_top
     .scan_in         (scan_in[TOP_SCAN_CHAINS + 0*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out        (scan_out[TOP_SCAN_CHAINS + 0*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .cand_valid      (cand_valid[0]),
-    .cand_ready      (cand_ready[0]),
+    .cand_ready      (cand_ready[4*0 +: 4]),
     .cand_data       (cand_data),
     .cand_header     (cand_header),
     .cand_last       (cand_last),
@@ -305,14 +314,14 @@ module rdo_top
     .rtw_data        (rtw_data),
     .cost_valid      (cost_valid[0]),
     .cost_ready      (cost_ready[0]),
-    .cost_value      (cost_value[0]),
-    .cost_candidate  (cost_candidate[0]),
-    .cost_slot       (cost_slot[0]),
+    .cost_value      (cost_value[COST_WIDTH*0 +: COST_WIDTH]),
+    .cost_candidate  (cost_candidate[4*0 +: 4]),
+    .cost_slot       (),
     .lvl_req_valid   (lvl_req_valid[0]),
     .lvl_req_keep    (lvl_req_keep[0]),
     .lvl_valid       (lane_lvl_valid[0]),
     .lvl_ready       (1'b1),
-    .lvl_data        (lane_lvl_data[0]),
+    .lvl_data        (lane_lvl_data[LEVEL_WIDTH*0 +: LEVEL_WIDTH]),
     .lvl_last        (lane_lvl_last[0]),
     .stat_idle       (lane_idle[0]),
     .stat_rdoq_idle  (lane_rdoq_idle[0]),
@@ -326,7 +335,7 @@ module rdo_top
     .scan_in         (scan_in[TOP_SCAN_CHAINS + 1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out        (scan_out[TOP_SCAN_CHAINS + 1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .cand_valid      (cand_valid[1]),
-    .cand_ready      (cand_ready[1]),
+    .cand_ready      (cand_ready[4*1 +: 4]),
     .cand_data       (cand_data),
     .cand_header     (cand_header),
     .cand_last       (cand_last),
@@ -339,14 +348,14 @@ module rdo_top
     .rtw_data        (rtw_data),
     .cost_valid      (cost_valid[1]),
     .cost_ready      (cost_ready[1]),
-    .cost_value      (cost_value[1]),
-    .cost_candidate  (cost_candidate[1]),
-    .cost_slot       (cost_slot[1]),
+    .cost_value      (cost_value[COST_WIDTH*1 +: COST_WIDTH]),
+    .cost_candidate  (cost_candidate[4*1 +: 4]),
+    .cost_slot       (),
     .lvl_req_valid   (lvl_req_valid[1]),
     .lvl_req_keep    (lvl_req_keep[1]),
     .lvl_valid       (lane_lvl_valid[1]),
     .lvl_ready       (1'b1),
-    .lvl_data        (lane_lvl_data[1]),
+    .lvl_data        (lane_lvl_data[LEVEL_WIDTH*1 +: LEVEL_WIDTH]),
     .lvl_last        (lane_lvl_last[1]),
     .stat_idle       (lane_idle[1]),
     .stat_rdoq_idle  (lane_rdoq_idle[1]),
@@ -360,7 +369,7 @@ module rdo_top
     .scan_in         (scan_in[TOP_SCAN_CHAINS + 2*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out        (scan_out[TOP_SCAN_CHAINS + 2*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .cand_valid      (cand_valid[2]),
-    .cand_ready      (cand_ready[2]),
+    .cand_ready      (cand_ready[4*2 +: 4]),
     .cand_data       (cand_data),
     .cand_header     (cand_header),
     .cand_last       (cand_last),
@@ -373,52 +382,18 @@ module rdo_top
     .rtw_data        (rtw_data),
     .cost_valid      (cost_valid[2]),
     .cost_ready      (cost_ready[2]),
-    .cost_value      (cost_value[2]),
-    .cost_candidate  (cost_candidate[2]),
-    .cost_slot       (cost_slot[2]),
+    .cost_value      (cost_value[COST_WIDTH*2 +: COST_WIDTH]),
+    .cost_candidate  (cost_candidate[4*2 +: 4]),
+    .cost_slot       (),
     .lvl_req_valid   (lvl_req_valid[2]),
     .lvl_req_keep    (lvl_req_keep[2]),
     .lvl_valid       (lane_lvl_valid[2]),
     .lvl_ready       (1'b1),
-    .lvl_data        (lane_lvl_data[2]),
+    .lvl_data        (lane_lvl_data[LEVEL_WIDTH*2 +: LEVEL_WIDTH]),
     .lvl_last        (lane_lvl_last[2]),
     .stat_idle       (lane_idle[2]),
     .stat_rdoq_idle  (lane_rdoq_idle[2]),
     .stat_error      (lane_error[2])
-  );
-
-  rdo_lane u_lane1 (
-    .clk             (clk),
-    .rst_n           (lane_rst_n[1]),
-    .scan_en         (scan_en),
-    .scan_in         (scan_in[TOP_SCAN_CHAINS + 1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
-    .scan_out        (scan_out[TOP_SCAN_CHAINS + 1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
-    .cand_valid      (cand_valid[1]),
-    .cand_ready      (cand_ready[1]),
-    .cand_data       (cand_data),
-    .cand_header     (cand_header),
-    .cand_last       (cand_last),
-    .cfg_lambda      (cfg_lambda),
-    .cfg_weight      (cfg_weight),
-    .cfg_rdoq_en     (cfg_rdoq_en),
-    .rtw_valid       (rtw_valid),
-    .rtw_table       (rtw_table),
-    .rtw_addr        (rtw_addr),
-    .rtw_data        (rtw_data),
-    .cost_valid      (cost_valid[1]),
-    .cost_ready      (cost_ready[1]),
-    .cost_value      (cost_value[1]),
-    .cost_candidate  (cost_candidate[1]),
-    .cost_slot       (cost_slot[1]),
-    .lvl_req_valid   (lvl_req_valid[1]),
-    .lvl_req_keep    (lvl_req_keep[1]),
-    .lvl_valid       (lane_lvl_valid[1]),
-    .lvl_ready       (1'b1),
-    .lvl_data        (lane_lvl_data[1]),
-    .lvl_last        (lane_lvl_last[1]),
-    .stat_idle       (lane_idle[1]),
-    .stat_rdoq_idle  (lane_rdoq_idle[1]),
-    .stat_error      (lane_error[1])
   );
 
   rdo_lane u_lane3 (
@@ -428,7 +403,7 @@ module rdo_top
     .scan_in         (scan_in[TOP_SCAN_CHAINS + 3*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out        (scan_out[TOP_SCAN_CHAINS + 3*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .cand_valid      (cand_valid[3]),
-    .cand_ready      (cand_ready[3]),
+    .cand_ready      (cand_ready[4*3 +: 4]),
     .cand_data       (cand_data),
     .cand_header     (cand_header),
     .cand_last       (cand_last),
@@ -441,120 +416,19 @@ module rdo_top
     .rtw_data        (rtw_data),
     .cost_valid      (cost_valid[3]),
     .cost_ready      (cost_ready[3]),
-    .cost_value      (cost_value[3]),
-    .cost_candidate  (cost_candidate[3]),
-    .cost_slot       (cost_slot[3]),
+    .cost_value      (cost_value[COST_WIDTH*3 +: COST_WIDTH]),
+    .cost_candidate  (cost_candidate[4*3 +: 4]),
+    .cost_slot       (),
     .lvl_req_valid   (lvl_req_valid[3]),
     .lvl_req_keep    (lvl_req_keep[3]),
     .lvl_valid       (lane_lvl_valid[3]),
     .lvl_ready       (1'b1),
-    .lvl_data        (lane_lvl_data[3]),
+    .lvl_data        (lane_lvl_data[LEVEL_WIDTH*3 +: LEVEL_WIDTH]),
     .lvl_last        (lane_lvl_last[3]),
     .stat_idle       (lane_idle[3]),
     .stat_rdoq_idle  (lane_rdoq_idle[3]),
     .stat_error      (lane_error[3])
   );
-
-  rdo_lane u_lane1 (
-    .clk             (clk),
-    .rst_n           (lane_rst_n[1]),
-    .scan_en         (scan_en),
-    .scan_in         (scan_in[TOP_SCAN_CHAINS + 1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
-    .scan_out        (scan_out[TOP_SCAN_CHAINS + 1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
-    .cand_valid      (cand_valid[1]),
-    .cand_ready      (cand_ready[1]),
-    .cand_data       (cand_data),
-    .cand_header     (cand_header),
-    .cand_last       (cand_last),
-    .cfg_lambda      (cfg_lambda),
-    .cfg_weight      (cfg_weight),
-    .cfg_rdoq_en     (cfg_rdoq_en),
-    .rtw_valid       (rtw_valid),
-    .rtw_table       (rtw_table),
-    .rtw_addr        (rtw_addr),
-    .rtw_data        (rtw_data),
-    .cost_valid      (cost_valid[1]),
-    .cost_ready      (cost_ready[1]),
-    .cost_value      (cost_value[1]),
-    .cost_candidate  (cost_candidate[1]),
-    .cost_slot       (cost_slot[1]),
-    .lvl_req_valid   (lvl_req_valid[1]),
-    .lvl_req_keep    (lvl_req_keep[1]),
-    .lvl_valid       (lane_lvl_valid[1]),
-    .lvl_ready       (1'b1),
-    .lvl_data        (lane_lvl_data[1]),
-    .lvl_last        (lane_lvl_last[1]),
-    .stat_idle       (lane_idle[1]),
-    .stat_rdoq_idle  (lane_rdoq_idle[1]),
-    .stat_error      (lane_error[1])
-  );
-
-  rdo_lane u_lane2 (
-    .clk             (clk),
-    .rst_n           (lane_rst_n[2]),
-    .scan_en         (scan_en),
-    .scan_in         (scan_in[TOP_SCAN_CHAINS + 2*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
-    .scan_out        (scan_out[TOP_SCAN_CHAINS + 2*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
-    .cand_valid      (cand_valid[2]),
-    .cand_ready      (cand_ready[2]),
-    .cand_data       (cand_data),
-    .cand_header     (cand_header),
-    .cand_last       (cand_last),
-    .cfg_lambda      (cfg_lambda),
-    .cfg_weight      (cfg_weight),
-    .cfg_rdoq_en     (cfg_rdoq_en),
-    .rtw_valid       (rtw_valid),
-    .rtw_table       (rtw_table),
-    .rtw_addr        (rtw_addr),
-    .rtw_data        (rtw_data),
-    .cost_valid      (cost_valid[2]),
-    .cost_ready      (cost_ready[2]),
-    .cost_value      (cost_value[2]),
-    .cost_candidate  (cost_candidate[2]),
-    .cost_slot       (cost_slot[2]),
-    .lvl_req_valid   (lvl_req_valid[2]),
-    .lvl_req_keep    (lvl_req_keep[2]),
-    .lvl_valid       (lane_lvl_valid[2]),
-    .lvl_ready       (1'b1),
-    .lvl_data        (lane_lvl_data[2]),
-    .lvl_last        (lane_lvl_last[2]),
-    .stat_idle       (lane_idle[2]),
-    .stat_rdoq_idle  (lane_rdoq_idle[2]),
-    .stat_error      (lane_error[2])
-  );
-
-  rdo_lane u_lane1 (
-    .clk             (clk),
-    .rst_n           (lane_rst_n[1]),
-    .scan_en         (scan_en),
-    .scan_in         (scan_in[TOP_SCAN_CHAINS + 1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
-    .scan_out        (scan_out[TOP_SCAN_CHAINS + 1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
-    .cand_valid      (cand_valid[1]),
-    .cand_ready      (cand_ready[1]),
-    .cand_data       (cand_data),
-    .cand_header     (cand_header),
-    .cand_last       (cand_last),
-    .cfg_lambda      (cfg_lambda),
-    .cfg_weight      (cfg_weight),
-    .cfg_rdoq_en     (cfg_rdoq_en),
-    .rtw_valid       (rtw_valid),
-    .rtw_table       (rtw_table),
-    .rtw_addr        (rtw_addr),
-    .rtw_data        (rtw_data),
-    .cost_valid      (cost_valid[1]),
-    .cost_ready      (cost_ready[1]),
-    .cost_value      (cost_value[1]),
-    .cost_candidate  (cost_candidate[1]),
-    .cost_slot       (cost_slot[1]),
-    .lvl_req_valid   (lvl_req_valid[1]),
-    .lvl_req_keep    (lvl_req_keep[1]),
-    .lvl_valid       (lane_lvl_valid[1]),
-    .lvl_ready       (1'b1),
-    .lvl_data        (lane_lvl_data[1]),
-    .lvl_last        (lane_lvl_last[1]),
-    .stat_idle       (lane_idle[1]),
-    .stat_rdoq_idle  (lane_rdoq_idle[1]),
-    .stat_error      (lane_error[1])
-  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule
