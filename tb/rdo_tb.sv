@@ -199,6 +199,7 @@ module rdo_tb;
   logic [127:0] length_mem [1];
 
   string case_name;
+  string case_folder = "tests/cases";
   int tu_count;
   int burst_count;
   int tu_first_beat [MAX_TUS];
@@ -227,11 +228,11 @@ module rdo_tb;
     foreach (exp_mem[i]) exp_mem[i] = '1;
     foreach (cfg_mem[i]) cfg_mem[i] = '1;
     length_mem[0] = '1;
-    $readmemh({"tests/cases/", name, ".res.hex"}, res_mem);
-    $readmemh({"tests/cases/", name, ".rt.hex"}, rt_mem);
-    $readmemh({"tests/cases/", name, ".exp.hex"}, exp_mem);
-    $readmemh({"tests/cases/", name, ".cfg.hex"}, cfg_mem);
-    $readmemh({"tests/cases/", name, ".len.hex"}, length_mem);
+    $readmemh({case_folder, "/", name, ".res.hex"}, res_mem);
+    $readmemh({case_folder, "/", name, ".rt.hex"}, rt_mem);
+    $readmemh({case_folder, "/", name, ".exp.hex"}, exp_mem);
+    $readmemh({case_folder, "/", name, ".cfg.hex"}, cfg_mem);
+    $readmemh({case_folder, "/", name, ".len.hex"}, length_mem);
 
     // split the beats into TUs and candidates
     tu_count = 0;
@@ -1367,7 +1368,19 @@ module rdo_tb;
     reg_check(REG_STATUS, 32'h0000_0001);
     reg_check(REG_REFRESH_COUNT, 1);
 
-    // a beat without sop where a TU should start sets res_framing
+    // the case still runs, with STATUS.busy while a TU is open
+    fork
+      run_tus(0, tu_count - 1, CHANGE_BETWEEN, 1'b0);
+      begin
+        wait_started(0, 4);
+        reg_read(REG_STATUS, data);
+        if (!tu_done[0]) check_equal("STATUS.busy with a TU open", data[2], 1);
+      end
+    join
+    wait_drain();
+
+    // A beat without sop where a TU should start sets res_framing. Right
+    // after a reset dispatch is still discarding, so this needs a TU first.
     res_offer({res_mem[0][HEADER_WIDTH+RES_WIDTH-1:RES_WIDTH] & ~(24'd1 << HDR_SOP),
                res_mem[0][RES_WIDTH-1:0]}, -1, 0);
     clk_cycles(20);
@@ -1383,17 +1396,6 @@ module rdo_tb;
     reg_write(REG_ERRORS, 32'hFFFF_FFFF);
     clk_cycles(8);
     reg_check(REG_ERRORS, 32'h0000_0000);
-
-    // the case still runs, with STATUS.busy while a TU is open
-    fork
-      run_tus(0, tu_count - 1, CHANGE_BETWEEN, 1'b0);
-      begin
-        wait_started(0, 4);
-        reg_read(REG_STATUS, data);
-        if (!tu_done[0]) check_equal("STATUS.busy with a TU open", data[2], 1);
-      end
-    join
-    wait_drain();
     check_idle_registers();
   endtask
 
@@ -1555,6 +1557,7 @@ module rdo_tb;
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     ready_state = 32'h1B87_3593 ^ (32'(seed) * 32'h85EB_CA6B);
     void'($value$plusargs("cycles=%d", cycle_limit));
+    void'($value$plusargs("cases=%s", case_folder));
     $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
 
     if ($value$plusargs("case=%s", name)) test_cases('{name});
