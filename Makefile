@@ -30,7 +30,7 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=flow/rdo_top/config.mk TOP_RTL="$(TOP_RTL)" LAN
   WORK_HOME=$(TOP) RESULTS_DIR=$(TOP)/results LOG_DIR=$(TOP)/logs \
   REPORTS_DIR=$(TOP)/reports OBJECTS_DIR=$(TOP)/objects
 
-.PHONY: all synth-lane floorplan-lane global-place-lane place-lane views-lane check-lane \
+.PHONY: all ci test-model signoff-function synth-lane floorplan-lane global-place-lane place-lane views-lane check-lane \
   synth-top floorplan-top global-place-top place-top check-top ci-flow clean FORCE
 all: place-top
 
@@ -160,6 +160,19 @@ check-top: $(TOP)/place.done
 ci-flow: check-lane $(TOP)/synth.done
 	signoff run signoff/rdo_lane.toml --early $(LANE)/results/3_3_place_gp.odb
 	signoff run signoff/rdo_top.toml --early $(TOP)/results/1_2_yosys.v
+
+# CI: the model's own tests, the function checks of both levels (lock, design,
+# testbench and mutants), then the flow's part.
+SIGNOFF_CI := build/signoff-ci
+
+test-model:
+	$(PYTHON) -m pytest -q model/tests
+
+signoff-function:
+	signoff run signoff/rdo_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/rdo_lane
+	signoff run signoff/rdo_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/rdo_top
+
+ci: test-model signoff-function ci-flow
 
 clean:
 	rm -rf $(LANE) $(TOP)

@@ -11,6 +11,14 @@ create_clock -name aclk -period 1818 [get_ports aclk]
 set_clock_uncertainty -setup 27 [get_clocks aclk]
 set_clock_uncertainty -hold 8 [get_clocks aclk]
 
+# The chip keeps clk and aclk within 20 ps of each other at the ports
+# (func mode), and that skew adds to the uncertainty of every path between
+# the two clocks.
+set_clock_uncertainty -setup 47 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -setup 47 -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold 28 -from [get_clocks aclk] -to [get_clocks clk]
+
 # Functional mode: scan enable held low, so every scan flop takes D and every
 # clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]

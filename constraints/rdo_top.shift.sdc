@@ -9,6 +9,14 @@ create_clock -name aclk -period 10000 [get_ports aclk]
 set_clock_uncertainty -setup 27 [get_clocks aclk]
 set_clock_uncertainty -hold 8 [get_clocks aclk]
 
+# The chip keeps clk and aclk within 50 ps of each other at the ports
+# (shift mode), and that skew adds to the uncertainty of every path between
+# the two clocks.
+set_clock_uncertainty -setup 77 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -setup 77 -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold 58 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold 58 -from [get_clocks aclk] -to [get_clocks clk]
+
 # Shift mode: scan enable held high, so every scan flop takes SI and every
 # clock gate is open.
 set_case_analysis 1 [get_ports scan_en]

@@ -27,8 +27,8 @@ Serious findings
      - Each beat is written raw into the FT pair at link rate and the row
        pass reads it back. A 32x32 block fills the pair and is transformed in
        place.
-     - RUN_WORKLOAD: ``FIGURE res_beats_per_8x8`` and
-       ``FIGURE cycles_per_8x8``
+     - ``+test=workload``: ``FIGURE res_beats_per_8x8 8`` and
+       ``FIGURE cycles_per_8x8 96``
    * - R2
      - Two level buffers are too few: at MULTIPLIERS = 6 RDOQ of candidate
        n+2 needs lv0 before the copy of candidate n ends.
@@ -36,7 +36,8 @@ Serious findings
      - lv0 and lv1 form one ring of 512 words. A candidate's words are freed
        by its own drop, or at the end of its copy on keep. Levels are gathered
        into whole words.
-     - RUN_ALLKEPT (8x8 and 4x4, every candidate beats the last)
+     - ``+test=workload`` (8x8) and ``+test=kept4x4``, where every
+       candidate beats the last
    * - R3
      - A group's context set and significance pattern depend on the last
        decision of the group before, so pricing its first coefficients early
@@ -45,9 +46,9 @@ Serious findings
      - The gt1 entries of both possible context sets are prefetched during
        each group, and a group's first coefficient is priced for the four
        outcomes and selected in the loop cycle.
-     - RUN_GROUPS (model cases with a group ending on a level of 2 or more,
-       and a group whose only nonzero level is its last decision, luma and
-       chroma)
+     - ``+test=groups`` (model cases with a group ending on a level of 2
+       or more, and a group whose only nonzero level is its last decision,
+       luma and chroma)
    * - R4
      - A lambda write or a refresh in the middle of a TU prices its
        candidates with two different settings.
@@ -55,8 +56,9 @@ Serious findings
      - Dispatch samples the registers at the first beat of each TU and the
        lanes latch them with each candidate. A refresh waits for the TU
        boundary and for every lane's RDOQ to drain.
-     - RUN_CONFIG (lambda writes, single and back-to-back refreshes, aresetn
-       at every offset of a TU)
+     - ``+test=settings`` (register writes during a TU),
+       ``+test=refresh`` (single and back-to-back refreshes) and
+       ``+test=aresetn`` (aresetn at clk offsets 0 to 11 of a TU)
    * - R5
      - A clk reset at beat 40 of a refresh shifts both tables when the
        entropy coder resumes at beat 41. A beat taken in the first cycle
@@ -65,14 +67,15 @@ Serious findings
      - Every unit leaves reset four cycles after the pin. After rst_n the
        loader discards words until a header word (``rt_data[31]`` set), and
        ``res_ready`` stays low until a whole refresh has landed.
-     - RUN_RESETS
+     - ``+test=rst_n``
    * - R6
      - A one-cycle clk event between two aclk edges is lost, and a one-aclk
        command lasts two clk cycles and acts twice.
      - serious
      - Counters and sticky flags live on clk and AXI reads sample them.
        Commands cross by a toggle and act once.
-     - RUN_AXI (events back to back, one clear acting once)
+     - ``+test=axi`` and ``+test=counters`` (counts of back-to-back
+       events, one clear while idle and one during traffic)
    * - R7
      - A limit of 384 cycles times multipliers fails MULTIPLIERS = 5, where
        the engine needs 80 cycles.
@@ -80,7 +83,7 @@ Serious findings
      - The limit is 96 cycles at MULTIPLIERS = 4 (16 x ceil(24 / M)). Note
        that our engine gives each multiplier whole outputs, so M = 5 needs 96
        cycles, not 80. The setting is 4.
-     - RUN_WORKLOAD at the chosen setting
+     - ``+test=workload`` at MULTIPLIERS = 4
    * - R8
      - ft0 and ft1 side by side, both R0, put the east macro's pins against
        the west one's back.
@@ -88,8 +91,8 @@ Serious findings
      - Each lane column is one macro wide with its pins toward the centre:
        west column MY (lv0, lv1, sig, gt1), east column R0 (ft0, ft1, it0,
        it1).
-     - Lane global route with no overflow at the macro pins, and
-       ``scripts/check_floorplan.py`` in CI
+     - ``scripts/check_floorplan.py`` in CI holds every macro's pin edge
+       to face rows. Lane global route has not been run yet.
 
 Lesser findings
 ---------------
@@ -115,7 +118,8 @@ Lesser findings
    * - A refresh can wait for ``lvl_`` to drain.
      - minor
      - ``doc/interface.rst`` requires the entropy coder to keep taking
-       ``lvl_`` during a burst. RUN_BACKPRESSURE tests it.
+       ``lvl_`` during a burst. ``+test=backpressure`` holds ``lvl_ready`` low for 4,200 cycles
+       with a refresh waiting.
    * - The aclk tree had no insertion target.
      - minor
      - It is built to the clk tree's insertion at the top's registers.
@@ -124,7 +128,7 @@ Lesser findings
      - Costs are counted per TU slot against the number of candidates.
    * - Costs that arrive together must be compared as one minimum.
      - minor
-     - ``rdo_decide`` compares them in one step. RUN_TIES.
+     - ``rdo_decide`` compares them in one step. ``+test=ties``.
    * - The 96-cycle figure leaves no margin.
      - minor
      - The engines alternate passes of two candidates so that the multipliers
@@ -155,20 +159,22 @@ Second reading
      - Fixed in the specification before the RTL: the header word has
        ``rt_data[31]`` set and entries have it clear. The loader discards
        words until a header.
-     - RUN_RESETS
+     - ``+test=rst_n``
    * - C2
      - A reset in mid-candidate leaves the residual stream misaligned.
      - serious
      - Fixed in the specification before the RTL: ``res_header`` carries
        ``sop`` on the first beat of every candidate, and after a reset
        dispatch discards beats until ``sop`` with candidate index 0.
-     - RUN_RESETS
+     - ``+test=rst_n`` (rst_n at three offsets inside a candidate)
    * - C3
      - Nothing keeps the number of open TUs below the number of tags.
      - serious
-     - Fixed in the specification before the RTL: at most two TUs are open,
-       each in a slot assigned by dispatch. The tag is payload only.
-     - RUN_WORKLOAD, RUN_SIZES
+     - Fixed in the specification before the RTL: at most eight TUs are
+       open, each in a slot assigned by dispatch, with their winner levels in
+       one ring. The tag is payload only. Two slots, the first rule, held
+       throughput to a third of the lane rate (``runs/top-open-tus.rst``).
+     - ``+test=workload``, ``+test=sizes``
    * - C4
      - clk/aclk hold is signed off with no skew between the two clock ports.
      - serious

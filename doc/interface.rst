@@ -52,15 +52,26 @@ Residual link
 ``res_ready`` is low while the clk domain is in reset, and after every reset
 of the clk domain it stays low until a complete refresh has been written into
 every lane. After a reset the block discards accepted beats until one with
-``sop`` set and ``cand`` equal to 0, which starts a TU. A beat without ``sop``
-where a candidate should start, or with ``sop`` inside a candidate, is
-discarded and sets ``ERRORS.res_framing``. The block then waits for the next
-beat with ``sop`` set and ``cand`` equal to 0.
+``sop`` set and ``cand`` equal to 0, which starts a TU. A beat without ``sop`` where a candidate of an open TU should start is treated
+in the same way: it sets ``ERRORS.res_framing``, closes the TU with the
+candidates started so far, and dispatch discards beats until the next TU.
 
-At most two TUs are open inside the block at once, a TU being open from its
-first beat until its last level word has left on ``lvl_``. The first beat of
-a third TU waits with ``res_ready`` low. ``res_ready`` is also low while a
+At most eight TUs are open inside the block at once, a TU being open from its
+first beat until its last level word has left on ``lvl_``. The winner levels of
+the open TUs share 512 words (N*N/4 words a TU, so one 32x32 TU takes half),
+allocated in TU order. The first beat of a TU that finds no free slot or too
+few free words waits with ``res_ready`` low. ``res_ready`` is also low while a
 refresh is waiting or being written (see below).
+
+Between two candidates of a TU, the next beat starts the next candidate
+whatever its ``cand`` field. A beat with ``sop`` set inside a candidate is
+discarded and sets ``ERRORS.res_framing``. The cut candidate is completed with
+filler beats so that no lane waits, its cost still counts, and the TU is
+closed with the candidates started so far. Dispatch then discards beats until
+one with ``sop`` set and ``cand`` equal to 0. At a TU boundary, a beat that is
+not ``sop`` with ``cand`` equal to 0 is discarded and sets
+``ERRORS.res_framing``, except while dispatch is already discarding after a
+reset or an earlier framing error.
 
 Level link
 ----------
@@ -83,10 +94,12 @@ while dispatch finishes the TU that it is sending, stops at the TU boundary,
 and every lane finishes RDOQ on every candidate that it holds. The entries are
 then accepted at up to one a cycle and written into all four lanes. Dispatch
 resumes after the last entry. A refresh that arrives while no TU is being sent
-waits only for the lanes.
+waits only for the lanes. STATUS.refresh_waiting is high from the header word
+until the last entry is written.
 
 A burst with too few or too many entries, or an entry with ``rt_data[31]``
-set, sets ``ERRORS.rt_length``. The tables are then incomplete and
+set, sets ``ERRORS.rt_length``. A header word inside a burst also starts a
+new burst unless it has ``rt_last`` set. The tables are then incomplete and
 ``res_ready`` stays low until a complete burst has been written. A word with
 ``rt_data[31]`` clear where a header is expected is discarded.
 
@@ -103,8 +116,10 @@ data, which may arrive in either order or together. Reads and writes are
 served in turn, and a read waits for a write in progress. All registers are 32
 bits wide at word addresses. An address with ``addr[1:0]`` not zero gets
 SLVERR, and an address outside the map gets DECERR with read data 0. ``wstrb``
-selects the bytes written. While ``aresetn`` is low every ready and valid of
-the slave is low.
+selects the bytes written. A misaligned address gets SLVERR even when it is
+also outside the map, and SLVERR and DECERR reads return 0. A write to a
+read-only register is answered OKAY and changes nothing. Every ready and valid
+of the slave is low while the slave is in reset (see Resets).
 
 =======  =============  ======  ===========  ================================================
 offset   name           access  reset        contents
@@ -120,8 +135,11 @@ offset   name           access  reset        contents
 0x020    REFRESH_COUNT  RO      0x00000000   complete refreshes written
 =======  =============  ======  ===========  ================================================
 
-CTRL, LAMBDA and RDOQ_WEIGHT live on ``aclk``. Dispatch samples them when it
-sends the first beat of a TU, and every candidate of that TU is priced with
+Register bits not listed read 0 and ignore writes. STATUS.busy is high while
+a TU is open, a refresh is in progress, or a lane is not idle.
+
+CTRL, LAMBDA and RDOQ_WEIGHT live on ``aclk``. Dispatch samples them at the
+edge where it accepts the first beat of a TU on ``res_``, and every candidate of that TU is priced with
 those values, so a write during a TU takes effect at the next TU. STATUS,
 ERRORS and the counters live on ``clk`` and a read samples them. Their reset is
 ``rst_n``. Each event is counted on the ``clk`` edge at which it happens, so

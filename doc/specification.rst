@@ -298,7 +298,7 @@ unit            module              job
 dispatch        rdo_dispatch        candidates from ``res_`` to lanes, TU slots, cfg_
 rate tables     rdo_rate_load       refresh bursts from ``rt_`` to every lane
 decision        rdo_decide          best cost per TU, keep or drop to the lanes
-winner levels   rdo_winner_buf      wl0, wl1, one per open TU, streamed on ``lvl_``
+winner levels   rdo_winner_buf      wl0, wl1, one 512-word ring of the open TUs' levels
 registers       rdo_regs            AXI4-Lite slave on ``aclk``, counters on ``clk``
 reset           rdo_reset_tree      registered reset fan-out, one branch per lane
 ==============  ==================  =====================================================
@@ -320,11 +320,139 @@ lv0, lv1     fakeram_256x64        2       chosen levels, 512 words as one ring
 wl0, wl1     fakeram_256x64        2       (top) winner levels of the open TUs
 ===========  ====================  ======  =====================================
 
-The word layout of a block of N x N samples in a transpose pair uses word
-``(r, c)`` for ``r = 0..N-1`` and ``c = 0..N/4-1``, each holding four 16-bit
-samples. Words with even ``r`` are in the first macro of the pair and odd ``r``
-in the second, so that a pass reading a column takes one word from each macro
-every cycle.
+A block of N x N samples in a transpose pair takes N*N/4 words ``(r, c)``,
+``r = 0..N-1`` and ``c = 0..N/4-1``, each holding four 16-bit samples. Word
+``(r, c)`` has index ``w = r*N/4 + c``, lies at pair address ``base + w/2``,
+and sits in macro ``(r + c) mod 2`` at 4x4 and ``(r + c + r/(N/4)) mod 2``
+from 8x8 up. An intake beat then writes one word into each macro at every
+size, and the 4x4 coefficient groups spread over both macros, so that RDOQ's
+reads leave the passes room. In the forward pair the residuals and the row
+results are row-major, and ``C[k][x]`` is stored transposed at word
+``((x mod 4)*N/4 + k/4, x/4)``, lane ``k mod 4``. In the inverse pair the error
+``C[k][x]`` is at word ``(x, k/4)``, lane ``k mod 4``, written alone through
+the write mask.
+
+The forward engine reads each pass's inputs as four vectors at a time (four
+rows read whole, or four columns gathered from N words) into a buffer of
+4 x 32 samples, which lets the 32x32 column pass write its results in place.
+Both engines give each multiplier whole outputs of a transform, by a schedule
+built at elaboration (longest job first to the least loaded MAC), and
+alternate the passes of two candidates so that the multipliers never idle.
+
+======  ==================  ==================  ===================
+M       8x8 forward         8x8 inverse         16x16 (forward)
+======  ==================  ==================  ===================
+3       128                 128
+4       96                  96                  721 (ideal 704)
+5       96                  96
+6       64                  64 on average
+======  ==================  ==================  ===================
+
+At M = 5 no schedule gives each MAC whole outputs in five cycles, so the
+engine needs six cycles a transform, as at M = 4. ``cand_ready[s]`` and
+``err_room[s]`` are high when the ring has room for size ``s`` and a header
+slot is free. A first beat with no room drops its candidate and pulses
+``stat_error``. A ``cand_last`` at the wrong beat pulses ``stat_error`` and the
+candidate still ends at its size's beat count. The inverse engine gives its
+results four at a time, row by row, with ``eps_end`` on the last word of a
+block.
+
+Floorplan
+---------
+
+The block is an L. Its bounding box is W x H, and the upper-right W/2 x H/2
+is cut away for the entropy coder, which sits in the notch. OpenROAD takes the
+outline as a polygon, so rows and pins follow the L.
+
+.. code-block:: text
+
+     y=H  +-----------+-------+
+          |  lane 3   |  top  |    notch: entropy coder
+          |   (MY)    |  (T)  |
+          |           |  wl   |<-- lvl_ out (vertical inner edge)
+     y=H/2+-----------+-------+------------------------+
+          |  lane 0   |  lane 1    |  lane 2           |  ^ rt_ in near the corner
+          |   (MY)    |   (R0)     |   (R0)            |
+     y=0  +-----------+------------+-------------------+
+          x=0   ^ s_axi_ in      x=W/2                 x=W
+
+The lanes are a x b. The bottom half holds lanes 0, 1 and 2 side by side, and
+the upper-left quarter holds lane 3 and the top region T, a/2 x b, whose east
+edge is the notch's vertical inner edge. With plain channels of c_x = 10.368
+um and c_y = 10.8 um (never over 12 um) that gives
+
+.. code-block:: text
+
+   W = 3a + 2 c_x        H = 2b + c_y        T = a/2 x b
+
+The channels hold no rows and no logic. Lanes 1 and 2 are placed R0 and
+lanes 0 and 3 MY, so lane 3's ports face T and lanes 0 and 1 meet in the
+channel that leads up into T. Lane 2 is the far lane. T holds all top logic
+and the two winner macros in a column along its east edge, next to the level
+pins. Top nets cross the lanes on M6 and M7.
+
+========================  =============================================
+pins                      edge
+========================  =============================================
+res_                      west, beside lane 3
+lvl_                      notch, vertical inner edge
+rt_                       notch, horizontal inner edge near the corner
+s_axi_                    south, below the lane 0 / lane 1 channel
+clk, aclk, rst_n, aresetn notch inner corner
+scan_                     south
+========================  =============================================
+
+Inside a lane the macros stand in two columns, one macro wide, with their pins
+(all on the left edge, M4) toward the centre. The west column is placed MY
+and holds lv0, lv1, sig and gt1 from the bottom, leaving the upper 40 um of
+the west edge to the ports. The east column is placed R0 and holds ft0, ft1,
+it0 and it1 from the top, 4 x 33.6 um plus gaps, which sets the lane's height
+b = 142.56 um. The width a follows from the synthesized netlist: cells times a
+growth of 1.12 for buffering, plus taps and the 2,704 um2 of macros, at 53%
+utilization of the core. All 348 lane ports fit on every second M4 track of
+the upper 40 um of the west edge (416 slots), in the order clk, rst_n,
+``cand_``, ``cfg_``, ``rtw_``, ``cost_``, ``lvl_``, ``stat_``, ``scan_``, so the
+north edge is not needed. Lanes route signals on M1 to M5 and have their
+supply pins on M5. The top routes on M1 to M7, joins the lanes' M5 straps from
+M6, and carries power alone on M8 and M9.
+
+Clocking
+--------
+
+``clk`` and ``aclk`` enter at the notch's inner corner, close to T and to the
+middle of the four lanes. Each lane builds its own tree from its ``clk`` pin,
+with the SRAM clock pins on the register tree. The top's tree drives each
+lane's ``clk`` pin early by the lane's own insertion delay, so that lane and
+top registers see the same edge, and the ``aclk`` tree is built to the
+insertion of the ``clk`` tree at the top's registers. Every register is a scan
+flop, and clock gates are ICG cells inserted in synthesis on enable groups
+with their test enable on ``scan_en``.
+
+Port budgets
+------------
+
+Every lane port meets a register of the lane and one of the top, one clk
+cycle apart. Outside the lane a path is the top register's clock to output
+(about 60 ps at SS), at most 250 um of M6/M7 with two repeaters (about 120 ps)
+and, for the buses broadcast to all four lanes, a fan-out tree (about 60 ps).
+With the 5% derate and some room for the top's placement:
+
+========================================  ======  ===========================
+lane ports                                budget  note
+========================================  ======  ===========================
+cand_data, cand_header, cand_last,        300 ps  inputs broadcast to all lanes
+cfg_*, rtw_*, scan_in
+rst_n, cand_valid, cost_ready,            250 ps  inputs of each lane
+lvl_req_*, lvl_ready
+cand_ready, cost_*, lvl_valid,            300 ps  outputs into a top register
+lvl_data, lvl_last, stat_*, scan_out
+========================================  ======  ===========================
+
+The lane keeps at least 909 - 27 - 300 = 582 ps for its own wire between a
+port and its register. The budgets count from the mean clock arrival at the
+lane's registers. At the top, ``rst_n`` has 360 ps and ``aresetn`` 1000 ps on
+``aclk``, and the scan ports 300 ps, besides the link budgets of the
+interface.
 
 Lane internals
 --------------
@@ -374,8 +502,67 @@ registered and fall in the cycle after the first write of a block, so RDOQ
 leaves at least one cycle between the first writes of two blocks. The cost
 unit pairs rates and SSE values in block order.
 
+The lane registers ``cost_ready`` and ``lvl_ready`` at its ports, so an item
+shown on ``cost_valid`` or ``lvl_valid`` in cycle t is transferred when
+``cost_ready`` or ``lvl_ready`` was high in cycle t-1. The top grants
+``cost_ready`` for one cycle at a time and ties ``lvl_ready`` high.
+
+RDOQ takes a block on a cycle with ``blk_valid`` and ``blk_take`` both high.
+It issues the block's first read only when ``err_room`` and ``ring_room`` show
+room and the previous block's first write is at least one cycle old. A block
+is priced in N*N + 1 cycles (one setup cycle reads the pattern-3 ``sig`` entry
+of group (0, 0)), 19 cycles at 4x4. Note that the group just decided is the
+lower neighbour of the next group only for group (0, 0) and for group (W-1,
+W-2) of a TU of W x W groups. RDOQ reads the ``sig`` entries of their first
+five positions as if that neighbour were not coded, and in group (0, 0) the
+pattern-3 entry read at setup stands in for the other outcome. In group (W-1,
+W-2) those five positions have the same context either way.
+
+The level buffer frees words in candidate order. ``ring_room[s]`` is high
+when at least 4, 16, 64 or 256 words are free, fewer than 16 candidates are
+held and fewer than 8 candidates lie between their first level and their cost
+leaving the lane. The last bound keeps the cost unit's 8-entry queue from
+overflowing. A level request with no cost outstanding is ignored and pulses
+``stat_error``.
+
 ``stat_rdoq_idle`` is high when the lane holds no candidate in intake, the
 forward transform or RDOQ. ``stat_idle`` is high when the lane holds nothing
 at all, including levels waiting for a request. ``stat_error`` pulses for a
 candidate beat with no room, a ``cand_last`` at the wrong beat, or a level
 request with no cost outstanding.
+
+Top internals
+-------------
+
+Dispatch gives each TU the next of eight slots at its first beat, and with it
+N*N/4 consecutive words of the 512-word winner ring (wl0 holds words 0 to 255
+and wl1 words 256 to 511, wrapping). Slots and words are freed in TU order
+when the TU's last word has been taken on ``lvl_``, so both are used as rings.
+At a TU boundary ``res_ready`` rises at once when a slot and 256 words are
+free. Otherwise it stays low for one cycle while dispatch reads the offered
+header, and rises if that size fits. It is also low in the cycle after a TU's
+first beat, because the room counts are registered.
+
+Dispatch sends each candidate to the next lane in round-robin order that shows
+``cand_ready`` for its size, is not receiving, and has room in its slot queue.
+It ignores a lane's ``cand_ready`` for seven cycles after sending it a first
+beat, since the flag takes that long to reflect the new candidate. The lane
+header carries the slot's bit 0 in bit 14, and the top keeps the full slot of
+every candidate in a 16-entry queue for each lane. A lane returns costs in the
+order of its candidates, so the head of its queue names the TU of each cost.
+Sixteen is the lane's own bound on candidates without a reported cost.
+
+The decision keeps for every open slot the tag, size, number of candidates
+(known at the last one), the costs received, the best cost and candidate, and
+at most one pending keep. A cost that does not beat the best gets a drop at
+once. A better one becomes the pending keep, and the keep it replaces gets a
+drop. One copy engine takes the oldest pending keep, sends the keep request to
+its lane and copies the lane's words into the slot's part of the ring. A
+lane's ``cost_ready`` stays low while one of its candidates is pending or being
+copied. A slot closes when all its costs are in and nothing is pending or
+copying, and closed slots stream on ``lvl_`` in TU order. When a copy write
+and a stream read need the same macro, the write goes first.
+
+The path from a lane's cost register to the decision register is three
+registered stages (top input, compare, decision) after a grant wait of up to
+two cycles, so a cost is decided within five cycles of the lane's register.

@@ -65,9 +65,17 @@ module rdo_level_buf
     end
   end
 
+  // The lane is written out as a case rather than a variable part-select:
+  // Yosys writes an indexed store as a select at a negative offset, which
+  // Verilator reads as zero, so the netlist simulation lost lanes 1 to 3.
   always_ff @(posedge clk) begin
     if (lvw_valid) begin
-      gather_word[16*gather_index +: 16] <= lvw_level;
+      case (gather_index)
+        2'd0: gather_word[15:0] <= lvw_level;
+        2'd1: gather_word[31:16] <= lvw_level;
+        2'd2: gather_word[47:32] <= lvw_level;
+        default: gather_word[63:48] <= lvw_level;
+      endcase
     end
   end
 

@@ -4,9 +4,9 @@ design = "designs/rdo_top.json"
 patience = 3
 
 [files]
-synth = "build/rdo_top/results/1_synth.v"
-odb = "build/rdo_top/results/6_final.odb"
-gds = "build/rdo_top/results/6_final.gds"
+synth = "build/flow-top/base/results/1_2_yosys.v"
+odb = "build/flow-top/base/results/6_final.odb"
+gds = "build/flow-top/base/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -16,11 +16,60 @@ sdc = ["constraints/rdo_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/rdo_top.shift.sdc"]
 
+# The link budgets hold in shift mode too, where both clocks run at 10 ns.
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "lvl_*"
+modes = ["shift"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "rt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# resets: rst_n from the clk source, aresetn from the aclk source
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "aresetn"
+modes = ["func", "shift"]
+input_ns = [0.0, 1.0]
+
+# scan ports, set by the specification
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
+
 [[macro]]
 name = "rdo_lane"
-lef = "build/rdo_lane/views/rdo_lane.lef"
-gds = "build/rdo_lane/results/6_final.gds"
-lib = { slow = "build/rdo_lane/views/rdo_lane_SS.lib", typical = "build/rdo_lane/views/rdo_lane_TT.lib", fast = "build/rdo_lane/views/rdo_lane_FF.lib" }
+lef = "build/flow-lane/base/views/rdo_lane.lef"
+gds = "build/flow-lane/base/results/6_final.gds"
+lib = { slow = "build/flow-lane/base/views/rdo_lane_slow.lib", typical = "build/flow-lane/base/views/rdo_lane_typical.lib", fast = "build/flow-lane/base/views/rdo_lane_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
