@@ -65,9 +65,9 @@ module rdo_level_buf
     end
   end
 
-  // The lane is written out as a case rather than a variable part-select:
+  // The lane is written out as a case rather than a variable part-select.
   // Yosys writes an indexed store as a select at a negative offset, which
-  // Verilator reads as zero, so the netlist simulation lost lanes 1 to 3.
+  // the Verilator simulation of the elaborated netlist reads as zero.
   always_ff @(posedge clk) begin
     if (lvw_valid) begin
       case (gather_index)
