@@ -30,7 +30,7 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=flow/rdo_top/config.mk TOP_RTL="$(TOP_RTL)" LAN
   WORK_HOME=$(TOP) RESULTS_DIR=$(TOP)/results LOG_DIR=$(TOP)/logs \
   REPORTS_DIR=$(TOP)/reports OBJECTS_DIR=$(TOP)/objects
 
-.PHONY: all ci test-model signoff-function synth-lane floorplan-lane global-place-lane place-lane views-lane check-lane \
+.PHONY: all ci test-model signoff-function signoff-lane-function signoff-top-function synth-lane floorplan-lane global-place-lane place-lane views-lane check-lane \
   synth-top floorplan-top global-place-top place-top check-top ci-flow clean FORCE
 all: place-top
 
@@ -166,13 +166,29 @@ ci-flow: check-lane $(TOP)/synth.done
 SIGNOFF_CI := build/signoff-ci
 
 test-model:
-	$(PYTHON) -m pytest -q model/tests
+	python3 -m pytest -q model/tests
 
-signoff-function:
-	signoff run signoff/rdo_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/rdo_lane
-	signoff run signoff/rdo_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/rdo_top
+# CI runs these side by side (make -j 3): two sign-off runs of 3 cores and
+# the flow's 8.
+signoff-function: signoff-lane-function signoff-top-function
 
-ci: test-model signoff-function ci-flow
+signoff-lane-function:
+	signoff run signoff/rdo_lane.toml -j 3 --only lock,design,bench,mutants --out $(SIGNOFF_CI)/rdo_lane
+
+signoff-top-function:
+	signoff run signoff/rdo_top.toml -j 3 --only lock,design,bench,mutants --out $(SIGNOFF_CI)/rdo_top
+
+ci: test-model
+	mkdir -p $(SIGNOFF_CI)
+	$(MAKE) signoff-lane-function > $(SIGNOFF_CI)/lane-function.log 2>&1 & lane=$$!; \
+	$(MAKE) signoff-top-function > $(SIGNOFF_CI)/top-function.log 2>&1 & top=$$!; \
+	$(MAKE) ci-flow > $(SIGNOFF_CI)/flow.log 2>&1 & flow=$$!; \
+	status=0; \
+	for job in lane:$$lane top:$$top flow:$$flow; do \
+	  wait $${job#*:} || { echo "$${job%%:*} failed"; status=1; }; \
+	done; \
+	tail -n 25 $(SIGNOFF_CI)/lane-function.log $(SIGNOFF_CI)/top-function.log $(SIGNOFF_CI)/flow.log; \
+	exit $$status
 
 clean:
 	rm -rf $(LANE) $(TOP)

@@ -1,15 +1,16 @@
-// One butterfly level over the first 4 << range_code positions of a vector
+// One butterfly level over the first 4 << range_code positions, lower 16 outputs
 module rdo_xform_butterfly #(
   parameter int WIDTH = 20
 ) (
   input  logic [31:0][WIDTH-1:0] values,
   input  logic             [1:0] range_code,
-  output logic [31:0][WIDTH-1:0] result
+  output logic [15:0][WIDTH-1:0] result
 );
 
   // With R = 4 << range_code, position p below R/2 takes v[p] + v[R-1-p] and
-  // its mirror takes v[p] - v[R-1-p]. Positions from R up are kept.
-  for (genvar q = 0; q < 32; q++) begin : g_position
+  // its mirror takes v[p] - v[R-1-p]. Positions from R up are kept. The upper
+  // half of the 32-point level is left to the engine.
+  for (genvar q = 0; q < 16; q++) begin : g_position
     logic [WIDTH-1:0] partner;
     logic [WIDTH-1:0] operand;
     logic             low;

@@ -203,43 +203,69 @@ module rdo_xform_core
     end
   end
 
-  // read data lands in the buffer the cycle after the read
-  logic [1:0] land_valid;
-  logic [1:0] land_last;
-  logic       land_kind;
-  logic       land_slot;
-  logic [1:0] land_vector   [2];
-  logic [4:0] land_position [2];
+  // Read data lands in the buffer the cycle after the read. The two words of
+  // a pair are always in different macros, so we follow them by word.
+  logic [1:0]       land_valid;
+  logic [1:0]       land_last;
+  logic             land_kind;
+  logic             land_slot;
+  logic [1:0]       land_word;
+  logic             land_swap;
+  logic [1:0]       land_vector   [2];
+  logic [4:0]       land_position [2];
+  logic [1:0][63:0] land_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       land_valid <= '0;
+      land_word <= '0;
     end else begin
       land_valid <= read_en;
+      land_word <= issued_now;
     end
     land_last <= {2{load_end}} & read_en;
     land_kind <= load_info.kind;
     land_slot <= load_slot;
-    for (int m = 0; m < 2; m++) begin
-      land_vector[m] <= word_vector[issue_word[m]];
-      land_position[m] <= word_position[issue_word[m]];
+    land_swap <= word_macro[0];
+    for (int w = 0; w < 2; w++) begin
+      land_vector[w] <= word_vector[w];
+      land_position[w] <= word_position[w];
     end
   end
+
+  assign land_data[0] = read_data[land_swap];
+  assign land_data[1] = read_data[!land_swap];
 
   // input buffer: four vectors of 32 samples, two slots of 16 below 32 points
   logic [15:0] buffer [4][32];
 
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 2; m++) begin
-      logic [63:0] data;
-      data = read_data[m];
-      if (land_valid[m]) begin
-        for (int l = 0; l < 4; l++) begin
-          if (!land_kind) begin
-            buffer[land_vector[m]][land_position[m] + 5'(l)] <= data[16*l +: 16];
-          end else begin
-            buffer[l][land_position[m]] <= data[16*l +: 16];
-          end
+  // A row word fills four positions of one vector, and a column word one
+  // position of all four vectors. Row words of group g come from word g % 2
+  // of the pair, except at 4x4 where the vector picks the word.
+  logic row_hit    [2][4][8];
+  logic column_hit [2][32];
+
+  for (genvar w = 0; w < 2; w++) begin : g_hit
+    for (genvar v = 0; v < 4; v++) begin : g_row
+      for (genvar g = 0; g < 8; g++) begin : g_group
+        assign row_hit[w][v][g] = land_word[w] && !land_kind && (land_vector[w] == 2'(v))
+                                  && (land_position[w][4:2] == 3'(g));
+      end
+    end
+    for (genvar p = 0; p < 32; p++) begin : g_column
+      assign column_hit[w][p] = land_word[w] && land_kind && (land_position[w] == 5'(p));
+    end
+  end
+
+  for (genvar v = 0; v < 4; v++) begin : g_vector
+    for (genvar p = 0; p < 32; p++) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (column_hit[p % 2][p]) begin
+          buffer[v][p] <= land_data[p % 2][16*v +: 16];
+        end else if (row_hit[(p / 4) % 2][v][p / 4]) begin
+          buffer[v][p] <= land_data[(p / 4) % 2][16*(p % 4) +: 16];
+        end else if ((p / 4) % 4 == 0 && v % 2 == 1 && row_hit[1][v][p / 4]) begin
+          buffer[v][p] <= land_data[1][16*(p % 4) +: 16];
         end
       end
     end
@@ -321,12 +347,17 @@ module rdo_xform_core
 
   // The forward engine butterflies the vector on its way to the terms. The
   // first level is taken while loading, so a 4-point vector is ready at once.
+  // The shared butterfly covers the lower 16 positions, and the 32-point
+  // differences above them have their own subtractors.
   logic [31:0][BUTTERFLY_WIDTH-1:0] butterfly_in;
-  logic [31:0][BUTTERFLY_WIDTH-1:0] butterfly_out;
-  logic                  [1:0] butterfly_range;
+  logic [15:0][BUTTERFLY_WIDTH-1:0] butterfly_out;
+  logic                       [1:0] butterfly_range;
 
   if (!INVERSE) begin : g_forward_terms
-    logic [31:0][TERM_WIDTH-1:0] next_terms;
+    logic [15:0][TERM_WIDTH-1:0] next_low;
+    logic            [15:0][16:0] next_high;
+    logic [15:0][TERM_WIDTH-1:0] terms_low;
+    logic            [15:0][16:0] terms_high;
     logic [31:0][TERM_WIDTH-1:0] widened;
     logic                        next_valid;
     logic                  [1:0] next_levels;
@@ -340,7 +371,7 @@ module rdo_xform_core
 
     assign loading = (!next_valid || moving) && consume_ready;
     assign consume = loading;
-    assign butterfly_in = loading ? widened : next_terms;
+    assign butterfly_in = {widened[31:16], loading ? widened[15:0] : next_low};
     assign butterfly_range = loading ? consume_info.size : next_range;
     assign candidate = next_info;
     assign candidate_ready = next_valid && (next_levels == 2'd0);
@@ -354,16 +385,29 @@ module rdo_xform_core
         next_valid <= 1'b0;
       end
       if (loading) begin
-        next_terms <= consume_info.dst ? widened : butterfly_out;
+        next_low <= consume_info.dst ? widened[15:0] : butterfly_out;
+        for (int q = 16; q < 32; q++) begin
+          next_high[q-16] <= 17'($signed(consumed[31-q])) - 17'($signed(consumed[q]));
+        end
         next_levels <= consume_info.dst ? 2'd0 : consume_info.size;
         next_range <= consume_info.size - 2'd1;
         next_info <= {consume_info, consume_vector};
       end else if (next_valid && next_levels != 2'd0) begin
-        next_terms <= butterfly_out;
+        next_low <= butterfly_out;
         next_levels <= next_levels - 2'd1;
         next_range <= next_range - 2'd1;
       end
-      if (moving) terms <= next_terms;
+      if (moving) begin
+        terms_low <= next_low;
+        terms_high <= next_high;
+      end
+    end
+
+    always_comb begin
+      for (int q = 0; q < 16; q++) begin
+        terms[q] = terms_low[q];
+        terms[q+16] = TERM_WIDTH'($signed(terms_high[q]));
+      end
     end
   end else begin : g_inverse_terms
     assign consume = moving;
@@ -570,7 +614,8 @@ module rdo_xform_core
   endfunction
 
   if (!INVERSE) begin : g_forward_results
-    // each MAC output is shifted and placed in its lane as it finishes
+    // Each MAC output is shifted and placed in its lane as it finishes. No
+    // two outputs of a cycle share a lane, so the lanes are simply OR-ed.
     issued_t    landing;
     logic [3:0] shift;
 
@@ -592,10 +637,10 @@ module rdo_xform_core
         shifted = $signed(out_value[k]) >>> shift;
         for (int e = 0; e < 8; e++) begin
           for (int l = 0; l < 4; l++) begin
-            if (out_valid[k] && slot == 3'(e) && position[1:0] == 2'(l)) begin
-              placed_word[64*e + 16*l +: 16] = shifted[15:0];
-              placed_lanes[4*e + l] = 1'b1;
-            end
+            logic hit;
+            hit = out_valid[k] && (slot == 3'(e)) && (position[1:0] == 2'(l));
+            placed_word[64*e + 16*l +: 16] = placed_word[64*e + 16*l +: 16] | ({16{hit}} & shifted[15:0]);
+            placed_lanes[4*e + l] = placed_lanes[4*e + l] | hit;
           end
         end
       end
@@ -635,9 +680,23 @@ module rdo_xform_core
       end else if (post_active) begin
         post_step <= post_step + 2'd1;
       end
-      if (post_active && !readout) gathered <= butterfly_out;
-      for (int k = 0; k < MULTIPLIERS; k++) begin
-        if (out_valid[k]) gathered[out_position[k]] <= out_value[k];
+      // no two MAC outputs of a cycle share a position
+      for (int q = 0; q < 32; q++) begin
+        logic                 hit;
+        logic [ACC_WIDTH-1:0] value;
+        hit = 1'b0;
+        value = '0;
+        for (int k = 0; k < MULTIPLIERS; k++) begin
+          if (out_valid[k] && out_position[k] == 5'(q)) begin
+            hit = 1'b1;
+            value = value | out_value[k];
+          end
+        end
+        if (hit) begin
+          gathered[q] <= value;
+        end else if (post_active && !readout) begin
+          if (q < 16) gathered[q] <= butterfly_out[q % 16];
+        end
       end
     end
 
@@ -649,21 +708,25 @@ module rdo_xform_core
         logic signed [ACC_WIDTH-1:0] value;
         logic signed [ACC_WIDTH-1:0] shifted;
         logic [15:0] clipped;
-        value = post.transform.source.dst ? gathered[q] : butterfly_out[q];
-        shifted = value >>> shift;
-        if (shifted > ACC_WIDTH'(32767)) begin
-          clipped = 16'h7fff;
-        end else if (shifted < -ACC_WIDTH'(32768)) begin
-          clipped = 16'h8000;
+        if (q >= 16) begin
+          value = gathered[31-q] - gathered[q];
+        end else if (post.transform.source.dst) begin
+          value = gathered[q];
         end else begin
+          value = butterfly_out[q % 16];
+        end
+        shifted = value >>> shift;
+        if (shifted[ACC_WIDTH-1:15] == '0 || shifted[ACC_WIDTH-1:15] == '1) begin
           clipped = shifted[15:0];
+        end else begin
+          clipped = {shifted[ACC_WIDTH-1], {15{!shifted[ACC_WIDTH-1]}}};
         end
         slot = queue_slot(post, 3'(q >> 2));
         for (int e = 0; e < 8; e++) begin
-          if (readout && q < (4 << post.transform.source.size) && slot == 3'(e)) begin
-            placed_word[64*e + 16*(q%4) +: 16] = clipped;
-            placed_lanes[4*e + q%4] = 1'b1;
-          end
+          logic hit;
+          hit = readout && (q < (4 << post.transform.source.size)) && (slot == 3'(e));
+          placed_word[64*e + 16*(q%4) +: 16] = placed_word[64*e + 16*(q%4) +: 16] | ({16{hit}} & clipped);
+          placed_lanes[4*e + q%4] = placed_lanes[4*e + q%4] | hit;
         end
       end
     end

@@ -33,7 +33,8 @@ module rdo_xform_mac
   logic                         entry_last;
   logic                         entry_round;
   logic                   [4:0] entry_term;
-  logic signed            [7:0] entry_coef;
+  logic                   [6:0] entry_magnitude;
+  logic                         entry_negative;
   logic                   [4:0] entry_position;
 
   rdo_xform_schedule #(
@@ -48,7 +49,8 @@ module rdo_xform_mac
     .round      (entry_round),
     .final_step (final_step),
     .term       (entry_term),
-    .coef       (entry_coef),
+    .magnitude  (entry_magnitude),
+    .negative   (entry_negative),
     .position   (entry_position)
   );
 
@@ -58,7 +60,8 @@ module rdo_xform_mac
   logic                         lookup_last;
   logic                         lookup_round;
   logic                   [4:0] lookup_term;
-  logic signed            [7:0] lookup_coef;
+  logic                   [6:0] lookup_magnitude;
+  logic                         lookup_negative;
   logic                   [4:0] lookup_position;
 
   always_ff @(posedge clk) begin
@@ -71,7 +74,8 @@ module rdo_xform_mac
     lookup_last <= entry_last;
     lookup_round <= entry_round;
     lookup_term <= entry_term;
-    lookup_coef <= entry_coef;
+    lookup_magnitude <= entry_magnitude;
+    lookup_negative <= entry_negative;
     lookup_position <= entry_position;
   end
 
@@ -81,7 +85,8 @@ module rdo_xform_mac
   logic                         select_last;
   logic                         select_round;
   logic signed [TERM_WIDTH-1:0] select_term;
-  logic signed            [7:0] select_coef;
+  logic                   [6:0] select_magnitude;
+  logic                         select_negative;
   logic                   [4:0] select_position;
 
   always_ff @(posedge clk) begin
@@ -94,7 +99,8 @@ module rdo_xform_mac
     select_last <= lookup_last;
     select_round <= lookup_round;
     select_term <= terms[lookup_term];
-    select_coef <= lookup_coef;
+    select_magnitude <= lookup_magnitude;
+    select_negative <= lookup_negative;
     select_position <= lookup_position;
   end
 
@@ -103,6 +109,7 @@ module rdo_xform_mac
   logic                         product_first;
   logic                         product_last;
   logic                         product_round;
+  logic                         product_negative;
   logic signed  [ACC_WIDTH-1:0] product;
   logic                   [4:0] product_position;
 
@@ -115,11 +122,18 @@ module rdo_xform_mac
     product_first <= select_first;
     product_last <= select_last;
     product_round <= select_round;
-    product <= ACC_WIDTH'(select_term * select_coef);
+    product_negative <= select_negative;
+    product <= ACC_WIDTH'(select_term * $signed({1'b0, select_magnitude}));
     product_position <= select_position;
   end
 
   // accumulate
+  logic signed [ACC_WIDTH-1:0] addend;
+  logic signed [ACC_WIDTH-1:0] base;
+
+  assign addend = product ^ {ACC_WIDTH{product_negative}};
+  assign base = product_first ? (product_round ? round_value : '0) : out_value;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -127,11 +141,7 @@ module rdo_xform_mac
       out_valid <= product_valid && product_last;
     end
     if (product_valid) begin
-      if (product_first) begin
-        out_value <= product + (product_round ? round_value : '0);
-      end else begin
-        out_value <= out_value + product;
-      end
+      out_value <= base + addend + ACC_WIDTH'(product_negative);
     end
     out_position <= product_position;
   end

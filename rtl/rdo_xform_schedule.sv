@@ -13,7 +13,8 @@ module rdo_xform_schedule
   output logic                    round,
   output logic                    final_step,
   output logic              [4:0] term,
-  output logic signed       [7:0] coef,
+  output logic              [6:0] magnitude,
+  output logic                    negative,
   output logic              [4:0] position
 );
 
@@ -244,7 +245,12 @@ module rdo_xform_schedule
   assign round = selected[21];
   assign final_step = selected[20];
   assign term = selected[19:15];
+  // The MAC multiplies by the magnitude and subtracts negative products.
+  logic signed [7:0] coef;
+
   assign coef = selected[14] ? dst_table[selected[10:9]][selected[6:5]] : dct_table[selected[13:9]][selected[8:5]];
+  assign magnitude = 7'(coef[7] ? -coef : coef);
+  assign negative = coef[7];
   assign position = selected[4:0];
 
 endmodule
