@@ -51,10 +51,11 @@ export PDN_TCL = flow/rdo_lane/pdn.tcl
 # gaps and 40 um of port window make 141.4 um. Rounded up to 2.16 um, a
 # multiple of the row height and of the M4 pitch.
 export LANE_HEIGHT = 142.56
-# The specification's 53% is held at global placement, after port buffers,
-# ties and repair have grown the scan netlist by about 12%.
+# The specification's 53% is held at global placement. Port buffers, ties
+# and timing-driven repair grew the lane's scan netlist by about 1% there
+# (runs/lane-place-1.rst), where a small stand-in had grown by 12%.
 export LANE_UTILIZATION = 53
-export LANE_CELL_GROWTH = 1.12
+export LANE_CELL_GROWTH = 1.01
 export LANE_CORE_MARGIN = 1.08
 export LANE_MACRO_GAP = 1.08
 # upper part of the west edge, for ports and intake
