@@ -25,7 +25,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
 
 puts [format "%-32s %10s %12s" unit endpoints "worst (ps)"]
 foreach unit [lsort [dict keys $count]] {
-  puts [format "%-32s %10d %12.1f" $unit [dict get $count $unit] [expr { [dict get $worst $unit] * 1e12 }]]
+  puts [format "%-32s %10d %12.1f" $unit [dict get $count $unit] [dict get $worst $unit]]
 }
 report_tns
 report_wns
