@@ -1,75 +1,87 @@
 #!/usr/bin/env python3
-"""Draw a placed or routed design as a PNG: macros, standard cells and the outline.
+"""Draw a placed or routed database as a PNG: cell density, macros and blocks.
 
-Usage: python3 scripts/layout_picture.py DESIGN.def OUT.png LEF [LEF ...]
-(write the DEF from the .odb with openroad's write_def first)
+Usage: openroad -no_init -exit -python scripts/layout_picture.py DESIGN.odb OUT.png
 """
 
+import struct
 import sys
+import zlib
 
-import klayout.db as db
-import klayout.lay as lay
+import odb
 
 WIDTH_PX = 900
-KINDS = {
-    "outline": (1, 0x000000, 0xffffff),
-    "cell": (2, 0x8fa8d8, 0x8fa8d8),
-    "macro": (3, 0x404040, 0xd08040),
-    "block": (4, 0x404040, 0x70b070),
-}
+BACKGROUND = (255, 255, 255)
+OUTSIDE = (235, 235, 235)
+MACRO = (208, 128, 64)
+BLOCK = (112, 176, 112)
+EDGE = (40, 40, 40)
+
+
+def write_png(path, width, height, pixels):
+    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xffffffff)
+
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n")
+        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+        out.write(chunk(b"IEND", b""))
 
 
 def main():
-    def_path, png_path, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+    db = odb.dbDatabase.create()
+    odb.read_db(db, sys.argv[1])
+    block = db.getChip().getBlock()
+    die = block.getDieArea()
+    scale = WIDTH_PX / die.dx()
+    width, height = WIDTH_PX, max(1, int(die.dy() * scale))
 
-    options = db.LoadLayoutOptions()
-    config = options.lefdef_config
-    config.lef_files = lefs
-    config.read_lef_with_def = False
-    config.produce_routing = False
-    config.produce_obstructions = False
-    source = db.Layout()
-    source.read(def_path, options)
-    top = source.top_cell()
-    die = top.dbbox()
+    def span(rect):
+        x0 = int((rect.xMin() - die.xMin()) * scale)
+        x1 = int((rect.xMax() - die.xMin()) * scale)
+        y0 = int((die.yMax() - rect.yMax()) * scale)
+        y1 = int((die.yMax() - rect.yMin()) * scale)
+        return max(0, x0), min(width, max(x1, x0 + 1)), max(0, y0), min(height, max(y1, y0 + 1))
 
-    # one box an instance, on a layer by kind
-    picture = db.Layout()
-    picture.dbu = source.dbu
-    cell = picture.create_cell(top.name)
-    layers = {kind: picture.layer(number, 0) for kind, (number, _, _) in KINDS.items()}
-    for instance in top.each_inst():
-        name = instance.cell.name
-        if name.upper().startswith("VIA"):
+    # standard-cell area a pixel, shaded from light to dark blue
+    density = [0.0] * (width * height)
+    pixels = bytearray(OUTSIDE * (width * height))
+    for row in block.getRows():
+        x0, x1, y0, y1 = span(row.getBBox())
+        for y in range(y0, y1):
+            pixels[(y * width + x0) * 3:(y * width + x1) * 3] = bytes(BACKGROUND) * (x1 - x0)
+    pixel_area = (1 / scale) ** 2
+    macros = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            macros.append(inst)
             continue
-        if name.startswith("fake"):
-            kind = "macro"
-        elif "ASAP7" in name:
-            kind = "cell"
-        else:
-            kind = "block"
-        cell.shapes(layers[kind]).insert(instance.bbox())
-    frame = db.Region(db.Box(top.bbox())) - db.Region(db.Box(top.bbox()).enlarged(-20, -20))
-    cell.shapes(layers["outline"]).insert(frame)
+        box = inst.getBBox()
+        x = min(width - 1, max(0, int(((box.xMin() + box.xMax()) / 2 - die.xMin()) * scale)))
+        y = min(height - 1, max(0, int((die.yMax() - (box.yMin() + box.yMax()) / 2) * scale)))
+        density[y * width + x] += (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) / pixel_area
+    for index, value in enumerate(density):
+        if value > 0:
+            level = min(1.0, value)
+            pixels[index * 3:index * 3 + 3] = bytes((int(200 - 160 * level), int(215 - 130 * level), int(245 - 70 * level)))
 
-    view = lay.LayoutView()
-    index = view.create_layout(True)
-    view.cellview(index).layout().assign(picture)
-    view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
-    for kind, (number, frame_color, fill_color) in KINDS.items():
-        props = lay.LayerPropertiesNode()
-        props.source = f"{number}/0@{index + 1}"
-        props.frame_color = frame_color
-        props.fill_color = fill_color
-        props.dither_pattern = 0
-        view.insert_layer(view.end_layers(), props)
-    view.set_config("background-color", "#ffffff")
-    view.max_hier()
-    view.zoom_fit()
+    # macros and hardened blocks with a dark edge
+    for inst in macros:
+        x0, x1, y0, y1 = span(inst.getBBox())
+        colour = MACRO if inst.getMaster().getName().startswith("fake") else BLOCK
+        for y in range(y0, y1):
+            for x in range(x0, x1):
+                edge = x in (x0, x1 - 1) or y in (y0, y1 - 1)
+                pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = bytes(EDGE if edge else colour)
 
-    height_px = max(200, int(WIDTH_PX * die.height() / max(die.width(), 1e-9)))
-    view.save_image(png_path, WIDTH_PX, height_px)
-    print(f"{png_path}: {die.width():.1f} x {die.height():.1f} um, {WIDTH_PX} x {height_px} px")
+    write_png(sys.argv[2], width, height, pixels)
+    print(f"{sys.argv[2]}: {die.dx() / block.getDbUnitsPerMicron():.1f} x {die.dy() / block.getDbUnitsPerMicron():.1f} um, "
+          f"{width} x {height} px, {len(macros)} macros")
 
 
 if __name__ == "__main__":
