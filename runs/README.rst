@@ -1,10 +1,18 @@
 Runs
 ====
 
-Each run that decided something has a record beside this file.
+Each run that decided something has a record beside this file. WNS and TNS
+are setup at SS (0.63 V, 100 C) with 5% derates and 27 ps uncertainty, ideal
+clocks, from the flow's own report of that stage.
 
-=====================  ==================  ========  ========  ======  ========  =====  =================================
-run                    stage reached       WNS (ps)  TNS (ps)  hold    overflow  DRC    area
-=====================  ==================  ========  ========  ======  ========  =====  =================================
-lane-units-synth       synthesis, 4 units  n/a       n/a       n/a     n/a       n/a    fwd 6,950 um2 of cells (61,284)
-=====================  ==================  ========  ========  ======  ========  =====  =================================
+================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
+run               stage reached          commit   WNS (ps)    TNS (ns)  hold    overflow  DRC    area
+================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
+lane-units-synth  synthesis, 4 units     3bf0c90  n/a         n/a       n/a     n/a       n/a    fwd 6,950 um2 of cells (61,284 cells)
+top-open-tus      RTL, stand-in lane     3bf0c90  n/a         n/a       n/a     n/a       n/a    two open TUs: 310 cycles per 8x8
+bench-first       testbench, 12 runs     31f5711  n/a         n/a       n/a     n/a       n/a    cycles_per_8x8 96
+mutants-1         mutation, both levels  c3bcf38  n/a         n/a       n/a     n/a       n/a    lane PASS, top 23 of 30
+lane-place-1      detailed placement     3bf0c90  -639.8      -620.7    n/r     n/r       n/r    19,770 um2 cells, 339.6 x 142.6 um
+================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
+
+n/a: not applicable to the stage; n/r: not run yet.

@@ -8,7 +8,9 @@ them, and the top keeps the levels of the cheapest candidate of each TU and
 streams them to the entropy coder. The lane (`rdo_lane`) is hardened once and
 placed four times in the L-shaped top (`rdo_top`).
 
-LAYOUT_PICTURE
+![The placed lane: macros in two columns, cells shaded by density](doc/images/lane_placed.png)
+
+*The placed lane of run 1 (commit 3bf0c90), 339.6 x 142.6 um: lv0, lv1, sig and gt1 in the west column (MY), ft0, ft1, it0 and it1 in the east column (R0).*
 
 The design is described in [doc/specification.rst](doc/specification.rst)
 (the specification, with its floorplan and clocking),
@@ -18,11 +20,50 @@ that cover them). Runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-TARGETS_TABLE
+Figures are from the runs named, on the commits given. Nothing has been
+routed yet, so no figure here is from sign-off, and the block is not signed
+off.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| 8x8 candidates per lane | 96 cycles at MULTIPLIERS = 4 | 96 cycles (`FIGURE cycles_per_8x8`) | bench `+test=workload`, 4ff7454 |
+| candidate bus | 8 beats per 8x8 | 8 beats, 8 cycles | bench `+test=workload`, 4ff7454 |
+| lane cells | about 26,000, ceiling 52,000 | 130,248 at synthesis (missed) | lane run 2, 4ff7454 |
+| top cells of its own | about 12,000, ceiling 24,000 | 13,071 at synthesis | top synthesis, c3bcf38 |
+| placed setup at SS, 909 ps | WNS no worse than -45 ps | lane -639.8 ps (missed) | lane run 1, 3bf0c90 |
+| lane utilization | 53% | 48.5% (missed, outline rule corrected) | lane run 1, 3bf0c90 |
+| plain channels | at most 12 um | 10.368 um and 10.8 um by construction | `flow/rdo_top/config.mk` |
+| SLVT share | at most 35% of cells | lane 20.2% at placement, top 28.8% at synthesis | lane run 1, top synthesis |
+| scan | every register a scan flop | 14,141 scan flops in 4 chains, 423 clock gates with SE on `scan_en` | lane run 1, 3bf0c90 |
+| constraints | the specification's limits | `signoff run --early` PARTIAL, sdc, constrained and exceptions passing | top synthesis, c3bcf38 |
+| mutants | 85% of 30, 70% of 20 in control | lane PASS, top 76.7% (missed) | `signoff --only mutants`, c3bcf38 |
+| routing, IR drop, DRC, LVS, flat timing | see `doc/specification.rst` | not run | |
 
 ## Status
 
-STATUS_TEXT
+The RTL is complete at full size: the lane's forward and inverse partial
+butterfly engines, RDOQ with its one-cycle c1 loop, the cost unit and the
+level buffer, and the top's dispatch, rate-table loader, decision, winner
+ring and AXI4-Lite registers. It matches the bit-exact reference model in all
+twelve testbench runs, and the sustained 8x8 workload reaches the locked goal
+of 96 cycles a candidate. Both levels have their constraints by mode, and the
+flow takes the lane through placement with its floorplan, power grid, scan
+swap and chains, held to the floorplan and scan targets by
+`scripts/check_floorplan.py`.
+
+Open items, each with its figure in `runs/` and `signoff/pending`:
+
+- The lane is five times the planned size (130,248 cells at synthesis against
+  an estimate of 26,000). The transform engines are 100,000 of it: their
+  shared core holds a 4 x 32 input buffer so that the 32x32 column pass writes
+  in place, and 32-wide term and butterfly registers. The lane outline is
+  therefore 268 um wide, not 90 um, and the top's lane-to-top wires exceed
+  the 250 um behind the lane port budgets.
+- Placed setup misses by up to 640 ps, all in the transform engines' result
+  landing and readout paths, which need pipelining.
+- The top-level mutation draw catches 23 of 30 (at least 26 needed).
+- Clock trees, routing, GDS, the lane views for the top, power, IR drop,
+  flat timing, DRC and LVS have not been run.
 
 ## Layout of the repository
 
