@@ -48,7 +48,32 @@ seven survivors among all modules:
    survivor 24 (all): rtl/rdo_pkg.sv:58: bit 0 of the dequantization scale index stuck at 0
    survivor 29 (all): rtl/rdo_sram_1p256x64.sv:11: lv1 addr[5] inverted at the macro
 
-The top's miss stands in ``signoff/pending``. Each survivor needs a better
-test, and the design is not changed to remove one. The transform engines were
-rewritten for area after these runs (commit 4ff7454), so the draw moves for
-the mutants inside them.
+Each survivor needs a better test, and the design is not changed to remove
+one. The transform engines were rewritten for area after these runs (commit
+4ff7454), which moves the draw for the mutants inside them. The same checks on
+that commit, run as in CI from a clean clone (``make ci``), passed at both
+levels:
+
+=======  ==========================  ==============================  ========
+level    all modules (30 drawn)      control logic (20 drawn)        verdict
+=======  ==========================  ==============================  ========
+lane     pass, 5 survivors in all    (included)                      PASS
+top      26 caught (86.7%)           18 caught (90%)                 PASS
+=======  ==========================  ==============================  ========
+
+.. code-block:: text
+
+   lane survivor 10 (all): rtl/rdo_quant.sv:437: bit 0 of a constant inverted in 'stage_p[7] >= 4'd11'
+   lane survivor 29 (all): rtl/rdo_level_buf.sv:151: 'lvw_valid && lvw_first' inverted
+   lane survivor 30 (all): rtl/rdo_quant_decide.sv:180: below_coded stuck at 1
+   lane survivor 94 (control): rtl/rdo_quant.sv:493: u_quant.u_decide.valid stuck at 1
+   lane survivor 106 (control): rtl/rdo_quant.sv:509: 'stage_valid[1]' stuck at 1
+   top survivor 2 (all): rtl/rdo_quant_decide.sv:180: level_read_s12[0] inverted
+   top survivor 18 (all): rtl/rdo_event_count.sv:28: count[3] inverted in 'count[15:0] == 16'hFFFE'
+   top survivor 20 (all): rtl/rdo_dispatch.sv:331: lane_at[1] stuck at 0 in 'lane_at[k] + 2'd1'
+   top survivor 22 (all): rtl/rdo_winner_buf.sv:145: rst_n stuck at 1 in the skid buffer
+   top survivor 93 (control): rtl/rdo_xform_core.sv:727: readout term stuck at 0
+   top survivor 95 (control): rtl/rdo_xform_core.sv:727: readout inverted
+
+The top passes by one mutant, so these survivors are the next tests to
+write. The top's draw took 29 minutes in CI and the lane's 19.

@@ -36,7 +36,7 @@ off.
 | SLVT share | at most 35% of cells | lane 20.2% at placement, top 28.8% at synthesis | lane run 1, top synthesis |
 | scan | every register a scan flop | 14,141 scan flops in 4 chains, 423 clock gates with SE on `scan_en` | lane run 1, 3bf0c90 |
 | constraints | the specification's limits | `signoff run --early` PARTIAL, sdc, constrained and exceptions passing | top synthesis, c3bcf38 |
-| mutants | 85% of 30, 70% of 20 in control | lane PASS, top 76.7% (missed) | `signoff --only mutants`, c3bcf38 |
+| mutants | 85% of 30, 70% of 20 in control | lane PASS; top 86.7% and 90%, PASS | `make ci` from a clean clone, 4ff7454 |
 | routing, IR drop, DRC, LVS, flat timing | see `doc/specification.rst` | not run | |
 
 ## Status
@@ -61,7 +61,8 @@ Open items, each with its figure in `runs/` and `signoff/pending`:
   the 250 um behind the lane port budgets.
 - Placed setup misses by up to 640 ps, all in the transform engines' result
   landing and readout paths, which need pipelining.
-- The top-level mutation draw catches 23 of 30 (at least 26 needed).
+- Eleven mutants survive at the two levels (`runs/mutants-1.rst`), and the
+  top passes its draw by one. They need better tests.
 - Clock trees, routing, GDS, the lane views for the top, power, IR drop,
   flat timing, DRC and LVS have not been run.
 
