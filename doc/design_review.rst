@@ -47,7 +47,8 @@ Serious findings
        each group, and a group's first coefficient is priced for the four
        outcomes and selected in the loop cycle.
      - ``+test=groups`` (model cases with a group ending on a level of 2
-       or more, and a group whose only nonzero level is its last decision,
+       or more, a group whose only nonzero level is its last decision, and
+       group (0,0) with its right neighbour coded and its lower one not,
        luma and chroma)
    * - R4
      - A lambda write or a refresh in the middle of a TU prices its

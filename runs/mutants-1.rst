@@ -51,8 +51,8 @@ seven survivors among all modules:
 Each survivor needs a better test, and the design is not changed to remove
 one. The transform engines were rewritten for area after these runs (commit
 4ff7454), which moves the draw for the mutants inside them. The same checks on
-that commit, run as in CI from a clean clone (``make ci``), passed at both
-levels:
+commit f34f750, which has that RTL, run as in CI from a clean clone (``make
+ci``), passed at both levels:
 
 =======  ==========================  ==============================  ========
 level    all modules (30 drawn)      control logic (20 drawn)        verdict

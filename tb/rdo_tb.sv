@@ -1565,7 +1565,7 @@ module rdo_tb;
       case (test)
         "sizes": test_cases('{"sizes", "single", "junk"});
         "ties": test_cases('{"ties", "many"});
-        "groups": test_cases('{"groups"});
+        "groups": test_cases('{"groups", "neighbours"});
         "settings": test_cases('{"cfg", "nordoq", "qpsweep", "extremes"});
         "workload": test_workload("workload8", "cycles_per_8x8", 16 * ((24 + MULTIPLIERS - 1) / MULTIPLIERS));
         "kept4x4": test_workload("workload4", "cycles_per_4x4", 0);

@@ -36,7 +36,7 @@ off.
 | SLVT share | at most 35% of cells | lane 20.2% at placement, top 28.8% at synthesis | lane run 1, top synthesis |
 | scan | every register a scan flop | 14,141 scan flops in 4 chains, 423 clock gates with SE on `scan_en` | lane run 1, 3bf0c90 |
 | constraints | the specification's limits | `signoff run --early` PARTIAL, sdc, constrained and exceptions passing | top synthesis, c3bcf38 |
-| mutants | 85% of 30, 70% of 20 in control | lane PASS; top 86.7% and 90%, PASS | `make ci` from a clean clone, 4ff7454 |
+| mutants | 85% of 30, 70% of 20 in control | lane PASS; top 86.7% and 90%, PASS | `make ci` from a clean clone, f34f750 |
 | routing, IR drop, DRC, LVS, flat timing | see `doc/specification.rst` | not run | |
 
 ## Status
