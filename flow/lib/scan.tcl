@@ -51,6 +51,50 @@ proc scan_replace_flops {} {
 
 # Yosys ties each clock gate's SE low. It goes to scan_en instead, so that
 # shift mode opens every gate, and ties left without a load are removed.
+# A clock gate whose enable synthesis reduced to a tie-high gates nothing, and
+# the timer passes no edge through an ICG with ENA held at 1, which leaves its
+# registers unclocked. Such gates are removed and their loads moved to the
+# ungated clock.
+proc scan_remove_open_clock_gates {} {
+  set block [scan_block]
+  set count 0
+  set ties {}
+  foreach inst [$block getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set enable [[$inst findITerm ENA] getNet]
+    set held 0
+    if { $enable != "NULL" } {
+      foreach iterm [$enable getITerms] {
+        if { [$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]] } {
+          set held 1
+        }
+      }
+    }
+    if { !$held } {
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    set gated [[$inst findITerm GCLK] getNet]
+    foreach iterm [$gated getITerms] {
+      if { [$iterm getInst] != $inst } {
+        $iterm disconnect
+        $iterm connect $clock
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $gated
+    lappend ties $enable
+    incr count
+  }
+  foreach net [lsort -unique $ties] {
+    scan_remove_unloaded_tie $net
+  }
+  utl::info FLW 905 "$count clock gates with a tied-high enable removed"
+  return $count
+}
+
 proc scan_join_clock_gates {} {
   set block [scan_block]
   set enable [scan_enable_net]

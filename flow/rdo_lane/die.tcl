@@ -3,6 +3,7 @@ source $::env(FLOW_LIB)/scan.tcl
 source $::env(FLOW_LIB)/floorplan.tcl
 
 scan_replace_flops
+scan_remove_open_clock_gates
 scan_join_clock_gates
 
 # area after the scan swap
