@@ -13,6 +13,8 @@ top-open-tus      RTL, stand-in lane     3bf0c90  n/a         n/a       n/a     
 bench-first       testbench, 12 runs     31f5711  n/a         n/a       n/a     n/a       n/a    cycles_per_8x8 96
 mutants-1         mutation, both levels  c3bcf38  n/a         n/a       n/a     n/a       n/a    lane PASS, top 23 of 30
 lane-place-1      detailed placement     3bf0c90  -639.8      -620.7    n/r     n/r       n/r    19,770 um2 cells, 339.6 x 142.6 um
+place-2 (lane)    detailed placement     3f27ed4  -610.7      -402.6    n/r     n/r       n/r    16,689 um2 cells, 267.8 x 142.6 um
+place-2 (top)     detailed placement     3f27ed4  -471.1      -29.0     n/r     n/r       n/r    824.3 x 295.9 um L, 4 lanes
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
 n/a: not applicable to the stage; n/r: not run yet.

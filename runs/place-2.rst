@@ -2,7 +2,7 @@ Run 2: lane and top through placement
 =====================================
 
 The second run took the lane with the smaller transform engines (RTL of
-commit 4ff7454, outline rule of commit 41e1c0c) through placement, wrote its
+commit 4ff7454, outline rule of commit 3f27ed4) through placement, wrote its
 abstract and timing views from ``3_place``, and placed the L-shaped top with
 four copies of it (``make place-lane views-lane place-top RUN=r2``, 8
 threads). The top's synthesis and placement used the lane views of this run.

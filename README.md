@@ -8,9 +8,9 @@ them, and the top keeps the levels of the cheapest candidate of each TU and
 streams them to the entropy coder. The lane (`rdo_lane`) is hardened once and
 placed four times in the L-shaped top (`rdo_top`).
 
-![The placed lane: macros in two columns, cells shaded by density](doc/images/lane_placed.png)
+![The placed top: four lanes in an L, the top region and its two winner macros](doc/images/top_placed.png)
 
-*The placed lane of run 1 (commit 3bf0c90), 339.6 x 142.6 um: lv0, lv1, sig and gt1 in the west column (MY), ft0, ft1, it0 and it1 in the east column (R0).*
+*The placed top of run 2 (commit 3f27ed4), 824.3 x 295.9 um with the notch cut away: lanes 0, 1 and 2 along the bottom, lane 3 and the top region above, the winner macros along the notch. The placed lane is in [doc/images/lane_placed.png](doc/images/lane_placed.png).*
 
 The design is described in [doc/specification.rst](doc/specification.rst)
 (the specification, with its floorplan and clocking),
@@ -28,13 +28,13 @@ off.
 |---|---|---|---|
 | 8x8 candidates per lane | 96 cycles at MULTIPLIERS = 4 | 96 cycles (`FIGURE cycles_per_8x8`) | bench `+test=workload`, 4ff7454 |
 | candidate bus | 8 beats per 8x8 | 8 beats, 8 cycles | bench `+test=workload`, 4ff7454 |
-| lane cells | about 26,000, ceiling 52,000 | 130,248 at synthesis (missed) | lane run 2, 4ff7454 |
-| top cells of its own | about 12,000, ceiling 24,000 | 13,071 at synthesis | top synthesis, c3bcf38 |
-| placed setup at SS, 909 ps | WNS no worse than -45 ps | lane -639.8 ps (missed) | lane run 1, 3bf0c90 |
-| lane utilization | 53% | 48.5% (missed, outline rule corrected) | lane run 1, 3bf0c90 |
-| plain channels | at most 12 um | 10.368 um and 10.8 um by construction | `flow/rdo_top/config.mk` |
-| SLVT share | at most 35% of cells | lane 20.2% at placement, top 28.8% at synthesis | lane run 1, top synthesis |
-| scan | every register a scan flop | 14,141 scan flops in 4 chains, 423 clock gates with SE on `scan_en` | lane run 1, 3bf0c90 |
+| lane cells | about 26,000, ceiling 52,000 | 130,248 at synthesis (missed) | run 2, 3f27ed4 |
+| top cells of its own | about 12,000, ceiling 24,000 | 13,071 at synthesis, 14,785 placed | run 2, 3f27ed4 |
+| placed setup at SS, 909 ps | WNS no worse than -45 ps | lane -610.7 ps, top -471.1 ps (missed) | run 2, 3f27ed4 |
+| lane utilization | 53% | 53.7% at global placement | run 2, 3f27ed4 |
+| plain channels | at most 12 um | 10.37 and 10.80 um, no rows | run 2, 3f27ed4 |
+| SLVT share | at most 35% of cells | lane 18.0%, top 20.6% at placement | run 2, 3f27ed4 |
+| scan | every register a scan flop | lane 14,055 scan flops in 4 chains, 455 clock gates with SE on `scan_en`; top 2,439 | run 2, 3f27ed4 |
 | constraints | the specification's limits | `signoff run --early` PARTIAL, sdc, constrained and exceptions passing | top synthesis, c3bcf38 |
 | mutants | 85% of 30, 70% of 20 in control | lane PASS; top 86.7% and 90%, PASS | `make ci` from a clean clone, f34f750 |
 | routing, IR drop, DRC, LVS, flat timing | see `doc/specification.rst` | not run | |
@@ -57,10 +57,12 @@ Open items, each with its figure in `runs/` and `signoff/pending`:
   an estimate of 26,000). The transform engines are 100,000 of it: their
   shared core holds a 4 x 32 input buffer so that the 32x32 column pass writes
   in place, and 32-wide term and butterfly registers. The lane outline is
-  therefore 268 um wide, not 90 um, and the top's lane-to-top wires exceed
-  the 250 um behind the lane port budgets.
-- Placed setup misses by up to 640 ps, all in the transform engines' result
-  landing and readout paths, which need pipelining.
+  therefore 268 um wide, not 90 um, the top 824 um, and the top's
+  lane-to-top wires exceed the 250 um behind the lane port budgets.
+- Placed setup misses by up to 611 ps in the lane, in the transform engines'
+  result landing and readout paths, which need pipelining, and by 471 ps at
+  the top, from the `res_` inputs through dispatch, which takes the header
+  before any register (`runs/place-2.rst`).
 - Eleven mutants survive at the two levels (`runs/mutants-1.rst`), and the
   top passes its draw by one. They need better tests.
 - Clock trees, routing, GDS, the lane views for the top, power, IR drop,
