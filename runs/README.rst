@@ -9,6 +9,7 @@ clocks, from the flow's own report of that stage.
 run               stage reached          commit   WNS (ps)    TNS (ns)  hold    overflow  DRC    area
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 lane-units-synth  synthesis, 4 units     3bf0c90  n/a         n/a       n/a     n/a       n/a    fwd 6,950 um2 of cells (61,284 cells)
+multipliers       synthesis, engines     3bf0c90  n/a         n/a       n/a     n/a       n/a    M = 3 to 6, see the record
 top-open-tus      RTL, stand-in lane     3bf0c90  n/a         n/a       n/a     n/a       n/a    two open TUs: 310 cycles per 8x8
 bench-first       testbench, 12 runs     31f5711  n/a         n/a       n/a     n/a       n/a    cycles_per_8x8 96
 mutants-1         mutation, both levels  c3bcf38  n/a         n/a       n/a     n/a       n/a    lane PASS, top 23 of 30
