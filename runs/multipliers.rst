@@ -19,6 +19,7 @@ The whole lane was synthesized with the flow at M = 4 only: 161,502 cells in
 run 1 and 130,248 after the engine area cut in run 2 (ASAP7 cells). The
 multipliers are a small part of the engines, whose size comes from their
 buffers and selects, so no setting comes near the 26,000 cells of the plan:
-M = 3 saves about 2% of an engine and needs 128 cycles, beyond the locked 96.
+M = 3 saves 4% of the inverse engine, makes the forward engine 4% larger, and
+needs 128 cycles, beyond the locked 96.
 The setting stays at 4. At M = 5 each multiplier still gets whole outputs, so
 the engine needs six cycles a transform, as at 4, and cannot reach 80.
