@@ -416,6 +416,27 @@ north edge is not needed. Lanes route signals on M1 to M5 and have their
 supply pins on M5. The top routes on M1 to M7, joins the lanes' M5 straps from
 M6, and carries power alone on M8 and M9.
 
+Sizes
+~~~~~
+
+The plan sized a lane at about 26,000 cells and 90 x 142 um. The design as
+built is larger, because the transform engines hold a 4 x 32 input buffer and
+32-wide term and butterfly registers each. The figures below are from run 2
+(``runs/place-2.rst``).
+
+======================  ==================  ==================
+figure                  plan                run 2
+======================  ==================  ==================
+lane cells              about 26,000        130,248 at synthesis
+lane a x b              90 x 142 um         267.840 x 142.560 um
+lane macros             2,704 um2           2,704 um2
+top W x H               about 290 x 295 um  824.256 x 295.920 um
+top cells of its own    about 12,000        13,071 at synthesis
+======================  ==================  ==================
+
+Note that with lanes this wide the longest top-to-lane crossing is well over
+the 250 um that the port budgets below assume.
+
 Clocking
 --------
 
