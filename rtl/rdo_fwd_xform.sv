@@ -146,9 +146,30 @@ module rdo_fwd_xform
   assign beat_row = beat_index >> (beat_size - 2'd1);
   assign beat_swap = (beat_size != 2'd0) && (beat_row[0] ^ beat_row[3'(beat_size)]);
 
+  // Beats are written a cycle after they arrive, which keeps the room check
+  // off the macro inputs. The row pass reads a block no earlier than three
+  // cycles after its last beat, so filled is not delayed.
+  logic            write_beat;
+  logic      [6:0] write_addr;
+  logic            write_swap;
+  logic [7:0][8:0] write_samples;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_beat <= 1'b0;
+    end else begin
+      write_beat <= beat_write;
+    end
+    write_addr <= beat_addr;
+    write_swap <= beat_swap;
+    for (int i = 0; i < 8; i++) begin
+      write_samples[i] <= cand_data[16*i +: 9];
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      samples[16*i +: 16] = 16'($signed(cand_data[16*i +: 9]));
+      samples[16*i +: 16] = 16'($signed(write_samples[i]));
     end
   end
 
@@ -238,7 +259,7 @@ module rdo_fwd_xform
     .read_en          (core_read_en),
     .read_addr        (core_read_addr),
     .read_data        (read_data),
-    .write_blocked    ({2{beat_write}}),
+    .write_blocked    ({2{write_beat}}),
     .write_en         (core_write_en),
     .write_addr       (core_write_addr),
     .write_data       (core_write_data),
@@ -258,11 +279,11 @@ module rdo_fwd_xform
     for (int m = 0; m < 2; m++) begin
       ram_rd_en[m] = read_blocked[m] || core_read_en[m];
       ram_rd_addr[m] = read_blocked[m] ? request_addr : core_read_addr[m];
-      ram_wr_en[m] = beat_write || core_write_en[m];
-      ram_wr_addr[m] = beat_write ? beat_addr : core_write_addr[m];
-      if (!beat_write) begin
+      ram_wr_en[m] = write_beat || core_write_en[m];
+      ram_wr_addr[m] = write_beat ? write_addr : core_write_addr[m];
+      if (!write_beat) begin
         ram_wr_data[m] = core_write_data[m];
-      end else if (beat_swap ^ 1'(m)) begin
+      end else if (write_swap ^ 1'(m)) begin
         ram_wr_data[m] = samples[127:64];
       end else begin
         ram_wr_data[m] = samples[63:0];

@@ -53,6 +53,8 @@ module rdo_xform_core
   localparam int ACC_WIDTH = 28;
   localparam int BUTTERFLY_WIDTH = INVERSE ? ACC_WIDTH : TERM_WIDTH;
   localparam int QUEUE_DEPTH = 4;
+  // the smallest inverse shift is 7, which leaves this many bits
+  localparam int SHIFTED_WIDTH = ACC_WIDTH - 7;
 
   typedef struct packed {
     logic       kind;
@@ -338,12 +340,14 @@ module rdo_xform_core
   logic                  [1:0] next_tag;
   logic [31:0][TERM_WIDTH-1:0] terms;
   logic                        moving;
+  logic                        started;
+  logic                        start;
   transform_t                  candidate;
   logic                        candidate_ready;
   logic                  [2:0] candidate_mode;
   issued_t                     issued [4];
 
-  assign moving = issue_valid && (issue_step == 7'd0);
+  assign moving = started;
 
   // The forward engine butterflies the vector on its way to the terms. The
   // first level is taken while loading, so a 4-point vector is ready at once.
@@ -351,9 +355,12 @@ module rdo_xform_core
   // differences above them have their own subtractors.
   logic [31:0][BUTTERFLY_WIDTH-1:0] butterfly_in;
   logic [15:0][BUTTERFLY_WIDTH-1:0] butterfly_out;
-  logic                       [1:0] butterfly_range;
+  logic                       [3:0] butterfly_level;
 
   if (!INVERSE) begin : g_forward_terms
+    logic [31:0][15:0]           staged;
+    logic                        staged_valid;
+    transform_t                  staged_info;
     logic [15:0][TERM_WIDTH-1:0] next_low;
     logic            [15:0][16:0] next_high;
     logic [15:0][TERM_WIDTH-1:0] terms_low;
@@ -364,38 +371,72 @@ module rdo_xform_core
     logic                  [1:0] next_range;
     transform_t                  next_info;
     logic                        loading;
+    logic                  [3:0] level;
+    logic                        leveling;
+    logic                        staged_valid_next;
+    logic                        next_valid_next;
+    logic                  [1:0] next_range_next;
+    logic                  [1:0] staged_size_next;
 
+    // A vector is staged in a register on its way out of the buffer, so the
+    // slot read and the first butterfly level fall in separate cycles.
     always_comb begin
-      for (int p = 0; p < 32; p++) widened[p] = TERM_WIDTH'($signed(consumed[p]));
+      for (int p = 0; p < 32; p++) widened[p] = TERM_WIDTH'($signed(staged[p]));
     end
 
-    assign loading = (!next_valid || moving) && consume_ready;
-    assign consume = loading;
+    assign leveling = next_valid && (next_levels != 2'd0);
+    assign consume = consume_ready && (!staged_valid || loading);
     assign butterfly_in = {widened[31:16], loading ? widened[15:0] : next_low};
-    assign butterfly_range = loading ? consume_info.size : next_range;
+    assign butterfly_level = level;
     assign candidate = next_info;
     assign candidate_ready = next_valid && (next_levels == 2'd0);
 
+    // The load flag and the butterfly level drive every position, so both
+    // are registered from the next state of the vector registers.
+    always_comb begin
+      staged_valid_next = consume || (staged_valid && !loading);
+      next_valid_next = loading || (next_valid && !moving);
+      if (loading) begin
+        next_range_next = staged_info.source.size - 2'd1;
+      end else if (leveling) begin
+        next_range_next = next_range - 2'd1;
+      end else begin
+        next_range_next = next_range;
+      end
+      staged_size_next = consume ? consume_info.size : staged_info.source.size;
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        staged_valid <= 1'b0;
         next_valid <= 1'b0;
-      end else if (loading) begin
-        next_valid <= 1'b1;
-      end else if (moving) begin
-        next_valid <= 1'b0;
+        loading <= 1'b0;
+      end else begin
+        staged_valid <= staged_valid_next;
+        next_valid <= next_valid_next;
+        loading <= (!next_valid_next || start) && staged_valid_next;
+      end
+      if ((!next_valid_next || start) && staged_valid_next) begin
+        level <= 4'd1 << staged_size_next;
+      end else begin
+        level <= 4'd1 << next_range_next;
+      end
+      if (consume) begin
+        staged <= consumed;
+        staged_info <= {consume_info, consume_vector};
       end
       if (loading) begin
-        next_low <= consume_info.dst ? widened[15:0] : butterfly_out;
+        next_low <= staged_info.source.dst ? widened[15:0] : butterfly_out;
         for (int q = 16; q < 32; q++) begin
-          next_high[q-16] <= 17'($signed(consumed[31-q])) - 17'($signed(consumed[q]));
+          next_high[q-16] <= 17'($signed(staged[31-q])) - 17'($signed(staged[q]));
         end
-        next_levels <= consume_info.dst ? 2'd0 : consume_info.size;
-        next_range <= consume_info.size - 2'd1;
-        next_info <= {consume_info, consume_vector};
-      end else if (next_valid && next_levels != 2'd0) begin
+        next_levels <= staged_info.source.dst ? 2'd0 : staged_info.source.size;
+        next_range <= next_range_next;
+        next_info <= staged_info;
+      end else if (leveling) begin
         next_low <= butterfly_out;
         next_levels <= next_levels - 2'd1;
-        next_range <= next_range - 2'd1;
+        next_range <= next_range_next;
       end
       if (moving) begin
         terms_low <= next_low;
@@ -483,7 +524,6 @@ module rdo_xform_core
   // The inverse butterflies after the MACs in a shared register. A transform
   // of another size waits until the previous one has left it.
   logic       hold_ok;
-  logic       start;
 
   if (INVERSE) begin : g_hold
     logic [2:0] hold_count;
@@ -515,6 +555,11 @@ module rdo_xform_core
   assign issuing = {candidate, candidate_bank, queue_tail[0], queue_tail[1]};
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else begin
+      started <= start;
+    end
     if (!rst_n) begin
       issue_valid <= 1'b0;
       next_tag <= '0;
@@ -553,19 +598,19 @@ module rdo_xform_core
 
   // rounding offset of the transform being accumulated
   logic signed [ACC_WIDTH-1:0] round_value;
-  issued_t                     accumulating_entry;
-  transform_t                  accumulating;
+  issued_t                     multiplying_entry;
+  transform_t                  multiplying;
 
-  assign accumulating_entry = issued[stage_tag[3]];
-  assign accumulating = accumulating_entry.transform;
+  assign multiplying_entry = issued[stage_tag[2]];
+  assign multiplying = multiplying_entry.transform;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (INVERSE) begin
-      round_value = accumulating.source.kind ? ACC_WIDTH'(2048) : ACC_WIDTH'(64);
-    end else if (accumulating.source.kind) begin
-      round_value = ACC_WIDTH'(1) << (4'(accumulating.source.size) + 4'd7);
+      round_value <= multiplying.source.kind ? ACC_WIDTH'(2048) : ACC_WIDTH'(64);
+    end else if (multiplying.source.kind) begin
+      round_value <= ACC_WIDTH'(1) << (4'(multiplying.source.size) + 4'd7);
     end else begin
-      round_value = ACC_WIDTH'(1) << accumulating.source.size;
+      round_value <= ACC_WIDTH'(1) << multiplying.source.size;
     end
   end
 
@@ -587,7 +632,7 @@ module rdo_xform_core
       .issue        (issue_valid),
       .mode         (issue_mode),
       .step         (issue_step),
-      .final_step   (final_flags[k]),
+      .next_final   (final_flags[k]),
       .terms        (terms),
       .round_value  (round_value),
       .out_valid    (out_valid[k]),
@@ -596,7 +641,15 @@ module rdo_xform_core
     );
   end
 
-  assign issue_final = final_flags[0];
+  // Every mode takes at least two steps, so the flag for the last step can
+  // be registered from the schedule of the step before.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_final <= 1'b0;
+    end else begin
+      issue_final <= !start && issue_valid && final_flags[0];
+    end
+  end
 
   // results into the queues
 
@@ -614,71 +667,126 @@ module rdo_xform_core
   endfunction
 
   if (!INVERSE) begin : g_forward_results
-    // Each MAC output is shifted and placed in its lane as it finishes. No
-    // two outputs of a cycle share a lane, so the lanes are simply OR-ed.
-    issued_t    landing;
-    logic [3:0] shift;
+    // Each MAC output is shifted as it finishes and placed in its lane a
+    // cycle later. No two outputs of a cycle share a lane, so the lanes are
+    // simply OR-ed.
+    issued_t                       accumulating;
+    issued_t                       landing;
+    logic                    [3:0] shift;
+    logic                          placing;
+    issued_t                       placing_entry;
+    logic        [MULTIPLIERS-1:0] placing_valid;
+    logic  [MULTIPLIERS-1:0][2:0] placing_slot;
+    logic  [MULTIPLIERS-1:0][1:0] placing_lane;
+    logic [MULTIPLIERS-1:0][15:0] placing_value;
 
-    assign landing = issued[stage_tag[4]];
-    assign shift = landing.transform.source.kind ? 4'(landing.transform.source.size) + 4'd8
-                                                 : 4'(landing.transform.source.size) + 4'd1;
-    assign mark = stage_final[4];
-    assign marked = landing;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        placing <= 1'b0;
+        placing_valid <= '0;
+      end else begin
+        placing <= stage_final[4];
+        placing_valid <= out_valid;
+      end
+      landing <= accumulating;
+      if (accumulating.transform.source.kind) begin
+        shift <= 4'(accumulating.transform.source.size) + 4'd8;
+      end else begin
+        shift <= 4'(accumulating.transform.source.size) + 4'd1;
+      end
+      placing_entry <= landing;
+      for (int k = 0; k < MULTIPLIERS; k++) begin
+        logic signed [ACC_WIDTH-1:0] shifted;
+        logic                  [4:0] position;
+        shifted = $signed(out_value[k]) >>> shift;
+        position = out_position[k];
+        placing_value[k] <= shifted[15:0];
+        placing_slot[k] <= queue_slot(landing, position[4:2]);
+        placing_lane[k] <= position[1:0];
+      end
+    end
+
+    assign accumulating = issued[stage_tag[3]];
+    assign mark = placing;
+    assign marked = placing_entry;
 
     always_comb begin
       placed_word = '0;
       placed_lanes = '0;
       for (int k = 0; k < MULTIPLIERS; k++) begin
-        logic [2:0] slot;
-        logic [4:0] position;
-        logic signed [ACC_WIDTH-1:0] shifted;
-        position = out_position[k];
-        slot = queue_slot(landing, position[4:2]);
-        shifted = $signed(out_value[k]) >>> shift;
         for (int e = 0; e < 8; e++) begin
           for (int l = 0; l < 4; l++) begin
             logic hit;
-            hit = out_valid[k] && (slot == 3'(e)) && (position[1:0] == 2'(l));
-            placed_word[64*e + 16*l +: 16] = placed_word[64*e + 16*l +: 16] | ({16{hit}} & shifted[15:0]);
+            hit = placing_valid[k] && (placing_slot[k] == 3'(e)) && (placing_lane[k] == 2'(l));
+            placed_word[64*e + 16*l +: 16] = placed_word[64*e + 16*l +: 16] | ({16{hit}} & placing_value[k]);
             placed_lanes[4*e + l] = placed_lanes[4*e + l] | hit;
           end
         end
       end
     end
   end else begin : g_inverse_results
-    // outputs gather in the butterfly register, which then runs the levels
-    // below N in place and the last one on the way out
-    logic [31:0][ACC_WIDTH-1:0] gathered;
-    logic                       post_active;
-    logic                 [1:0] post_step;
-    logic                 [1:0] post_tag;
-    issued_t                    post;
-    logic                 [2:0] post_levels;
-    logic                       readout;
-    logic                 [3:0] shift;
+    // Outputs gather in the butterfly register, which then runs the levels
+    // below N in place and the last one on the way out. The shifted samples
+    // are held for a cycle, then clipped and placed in the queues.
+    logic     [31:0][ACC_WIDTH-1:0] gathered;
+    logic                           post_active;
+    logic                     [1:0] post_step;
+    issued_t                        post;
+    issued_t                        arriving;
+    logic                     [2:0] post_levels;
+    logic                     [2:0] arriving_levels;
+    logic                           readout;
+    logic                     [3:0] level;
+    logic                     [3:0] shift;
+    logic [31:0][SHIFTED_WIDTH-1:0] shifted;
+    logic                           placing;
+    issued_t                        placing_entry;
+    logic [31:0][SHIFTED_WIDTH-1:0] placing_value;
 
-    assign post = issued[post_tag];
+    assign arriving = issued[stage_tag[4]];
+    assign arriving_levels = arriving.transform.source.dst ? 3'd0 : 3'(arriving.transform.source.size) + 3'd1;
     assign post_levels = post.transform.source.dst ? 3'd0 : 3'(post.transform.source.size) + 3'd1;
-    assign readout = post_active && (3'(post_step) + 3'd1 >= post_levels);
     assign butterfly_in = gathered;
-    assign butterfly_range = readout ? post.transform.source.size : post_step;
+    assign butterfly_level = level;
     assign shift = post.transform.source.kind ? 4'd12 : 4'd7;
-    assign mark = readout;
-    assign marked = post;
+    assign mark = placing;
+    assign marked = placing_entry;
 
+    // post steps, with the readout flag and the butterfly level a step ahead
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         post_active <= 1'b0;
-      end else if (stage_final[4]) begin
-        post_active <= 1'b1;
-      end else if (readout) begin
-        post_active <= 1'b0;
+        readout <= 1'b0;
+        placing <= 1'b0;
+      end else begin
+        placing <= readout;
+        if (stage_final[4]) begin
+          post_active <= 1'b1;
+          readout <= (arriving_levels <= 3'd1);
+        end else if (post_active && !readout) begin
+          readout <= (3'(post_step) + 3'd2 >= post_levels);
+        end else begin
+          post_active <= 1'b0;
+          readout <= 1'b0;
+        end
       end
       if (stage_final[4]) begin
+        post <= arriving;
         post_step <= '0;
-        post_tag <= stage_tag[4];
+        if (arriving.transform.source.dst) begin
+          level <= 4'd0;
+        end else if (arriving_levels <= 3'd1) begin
+          level <= 4'd1 << arriving.transform.source.size;
+        end else begin
+          level <= 4'd1;
+        end
       end else if (post_active) begin
         post_step <= post_step + 2'd1;
+        if (3'(post_step) + 3'd2 >= post_levels) begin
+          level <= 4'd1 << post.transform.source.size;
+        end else begin
+          level <= 4'd1 << (post_step + 2'd1);
+        end
       end
       // no two MAC outputs of a cycle share a position
       for (int q = 0; q < 32; q++) begin
@@ -698,33 +806,44 @@ module rdo_xform_core
           if (q < 16) gathered[q] <= butterfly_out[q % 16];
         end
       end
+      if (readout) begin
+        placing_entry <= post;
+        placing_value <= shifted;
+      end
+    end
+
+    // last level and shift
+    always_comb begin
+      for (int q = 0; q < 32; q++) begin
+        logic signed [ACC_WIDTH-1:0] value;
+        if (q >= 16) begin
+          value = gathered[31-q] - gathered[q];
+        end else begin
+          value = butterfly_out[q % 16];
+        end
+        shifted[q] = SHIFTED_WIDTH'(value >>> shift);
+      end
     end
 
     always_comb begin
       placed_word = '0;
       placed_lanes = '0;
       for (int q = 0; q < 32; q++) begin
-        logic [2:0] slot;
-        logic signed [ACC_WIDTH-1:0] value;
-        logic signed [ACC_WIDTH-1:0] shifted;
-        logic [15:0] clipped;
-        if (q >= 16) begin
-          value = gathered[31-q] - gathered[q];
-        end else if (post.transform.source.dst) begin
-          value = gathered[q];
+        logic               [2:0] slot;
+        logic [SHIFTED_WIDTH-1:0] sample;
+        logic              [15:0] clipped;
+        logic                     negative;
+        sample = placing_value[q];
+        negative = sample[SHIFTED_WIDTH-1];
+        if (sample[SHIFTED_WIDTH-1:15] == '0 || sample[SHIFTED_WIDTH-1:15] == '1) begin
+          clipped = sample[15:0];
         end else begin
-          value = butterfly_out[q % 16];
+          clipped = {negative, {15{!negative}}};
         end
-        shifted = value >>> shift;
-        if (shifted[ACC_WIDTH-1:15] == '0 || shifted[ACC_WIDTH-1:15] == '1) begin
-          clipped = shifted[15:0];
-        end else begin
-          clipped = {shifted[ACC_WIDTH-1], {15{!shifted[ACC_WIDTH-1]}}};
-        end
-        slot = queue_slot(post, 3'(q >> 2));
+        slot = queue_slot(placing_entry, 3'(q >> 2));
         for (int e = 0; e < 8; e++) begin
           logic hit;
-          hit = readout && (q < (4 << post.transform.source.size)) && (slot == 3'(e));
+          hit = placing && (q < (4 << placing_entry.transform.source.size)) && (slot == 3'(e));
           placed_word[64*e + 16*(q%4) +: 16] = placed_word[64*e + 16*(q%4) +: 16] | ({16{hit}} & clipped);
           placed_lanes[4*e + q%4] = placed_lanes[4*e + q%4] | hit;
         end
@@ -736,7 +855,7 @@ module rdo_xform_core
     .WIDTH (BUTTERFLY_WIDTH)
   ) u_butterfly (
     .values     (butterfly_in),
-    .range_code (butterfly_range),
+    .level      (butterfly_level),
     .result     (butterfly_out)
   );
 

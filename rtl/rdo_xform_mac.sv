@@ -14,7 +14,7 @@ module rdo_xform_mac
   input  logic                               issue,
   input  logic                         [2:0] mode,
   input  logic                         [6:0] step,
-  output logic                               final_step,
+  output logic                               next_final,
 
   // terms of the transform, valid from the cycle after its first step
   input  logic [31:0][TERM_WIDTH-1:0]        terms,
@@ -47,7 +47,7 @@ module rdo_xform_mac
     .first      (entry_first),
     .last       (entry_last),
     .round      (entry_round),
-    .final_step (final_step),
+    .next_final (next_final),
     .term       (entry_term),
     .magnitude  (entry_magnitude),
     .negative   (entry_negative),

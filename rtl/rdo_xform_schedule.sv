@@ -11,7 +11,7 @@ module rdo_xform_schedule
   output logic                    first,
   output logic                    last,
   output logic                    round,
-  output logic                    final_step,
+  output logic                    next_final,
   output logic              [4:0] term,
   output logic              [6:0] magnitude,
   output logic                    negative,
@@ -109,7 +109,7 @@ module rdo_xform_schedule
     return start;
   endfunction
 
-  // entry {valid, first, last, round, final, term, dst, row, column, position}
+  // entry {valid, first, last, round, next final, term, dst, row, column, position}
   function automatic logic [ENTRY_WIDTH-1:0] entry(input int mode_index, input int s);
     int n;
     int length;
@@ -131,7 +131,7 @@ module rdo_xform_schedule
     owner = owners(mode_index);
     length = steps(mode_index);
     result = '0;
-    result[20] = (s == length - 1);
+    result[20] = (s == length - 2);
     offset = s - (length - mac_load(mode_index, MAC_INDEX, owner));
     if (offset < 0) return result;
 
@@ -243,7 +243,7 @@ module rdo_xform_schedule
   assign first = selected[23];
   assign last = selected[22];
   assign round = selected[21];
-  assign final_step = selected[20];
+  assign next_final = selected[20];
   assign term = selected[19:15];
   // The MAC multiplies by the magnitude and subtracts negative products.
   logic signed [7:0] coef;
