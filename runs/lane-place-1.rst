@@ -58,5 +58,5 @@ among the failing paths.
 Fixes that followed: the engine core was rewritten for area (commit 4ff7454,
 engines 46,127 and 54,090 cells, lane 130,248 at synthesis in run 2), and
 the lane outline now assumes 1% growth at global placement instead of the
-12% seen on a small stand-in, which left this run at 48.5%. Pipelining the
-engines' readout and landing paths is the next step. Nothing was routed.
+12% seen on a small stand-in, which left this run at 48.5%. The engines' readout
+and landing paths were pipelined later (commit 44c75a9). Nothing was routed.

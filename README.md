@@ -59,10 +59,13 @@ Open items, each with its figure in `runs/` and `signoff/pending`:
   in place, and 32-wide term and butterfly registers. The lane outline is
   therefore 268 um wide, not 90 um, the top 824 um, and the top's
   lane-to-top wires exceed the 250 um behind the lane port budgets.
-- Placed setup misses by up to 611 ps in the lane, in the transform engines'
-  result landing and readout paths, which need pipelining, and by 471 ps at
-  the top, from the `res_` inputs through dispatch, which takes the header
-  before any register (`runs/place-2.rst`).
+- Placed setup missed by up to 611 ps in the lane (run 2), in the transform
+  engines' result landing and readout paths, and by 471 ps at the top, from
+  the `res_` inputs through dispatch, which takes the header before any
+  register (`runs/place-2.rst`). The engines were pipelined after run 2
+  (commit 44c75a9): each engine alone now meets 909 ps at SS before
+  placement (+155 ps forward, +94 ps inverse), but the lane has not been
+  placed again with them, and the top's dispatch path is unchanged.
 - Eleven mutants survive at the two levels (`runs/mutants-1.rst`), and the
   top passes its draw by one. They need better tests.
 - Clock trees, routing, GDS, the lane views for the top, power, IR drop,
