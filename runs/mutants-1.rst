@@ -77,3 +77,37 @@ top      26 caught (86.7%)           18 caught (90%)                 PASS
 
 The top passes by one mutant, so these survivors are the next tests to
 write. The top's draw took 29 minutes in CI and the lane's 19.
+
+On commit 44c75a9, with the pipelined engines and the neighbours case in the
+groups run, the CI run from a clean clone gave:
+
+=======  ==========================  ==============================  ========
+level    all modules (30 drawn)      control logic (20 drawn)        verdict
+=======  ==========================  ==============================  ========
+lane     pass, 2 survivors           pass, 2 survivors               PASS
+top      26 caught (86.7%)           20 caught (100%)                PASS
+=======  ==========================  ==============================  ========
+
+.. code-block:: text
+
+   lane survivor 9 (all): rtl/rdo_quant.sv:437: bit 0 of a constant inverted in 'stage_p[7] >= 4'd11'
+   lane survivor 28 (all): rtl/rdo_level_buf.sv:151: 'lvw_valid && lvw_first' inverted
+   lane survivor 94 (control): rtl/rdo_quant.sv:493: u_quant.u_decide.valid stuck at 1
+   lane survivor 106 (control): rtl/rdo_quant.sv:509: 'stage_valid[1]' stuck at 1
+   top survivor 2 (all): rtl/rdo_quant_decide.sv:180: level_read_s12[0] inverted
+   top survivor 19 (all): rtl/rdo_event_count.sv:28: count[3] inverted in 'count[15:0] == 16'hFFFE'
+   top survivor 21 (all): rtl/rdo_dispatch.sv:331: lane_at[1] stuck at 0 in 'lane_at[k] + 2'd1'
+   top survivor 22 (all): rtl/rdo_winner_buf.sv:145: rst_n stuck at 1 in the skid buffer
+
+The neighbours case caught the lane mutant that forces the lower neighbour's
+coded flag (``BENCH FAIL at clk cycle 5441: TU 0 lvl_cost is 0x8ca, expected
+0x926``). Of the lane survivors, 9 and 28 were traced in a debug build and
+cannot be reached through the top (9 only matters if the tables are written
+during a block, which a refresh never does; 28 needs 15 candidates held in one
+lane, and the top lets a lane hold about 10), and 94 and 106 change no output
+(RDOQ's gaps carry position 0, and every block rewrites the prefetch entries
+before reading them). Those are weaknesses of a top-level-only bench: a lane
+bench that withholds decisions or writes the tables mid-block would reach
+them. The four top survivors have no better test yet: the TU counter's wrap at
+65,534, a round-robin bit, the winner buffer's skid reset, and the first
+coefficient's read entry under the group (0,0) alternate.
