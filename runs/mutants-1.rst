@@ -108,6 +108,7 @@ lane, and the top lets a lane hold about 10), and 94 and 106 change no output
 (RDOQ's gaps carry position 0, and every block rewrites the prefetch entries
 before reading them). Those are weaknesses of a top-level-only bench: a lane
 bench that withholds decisions or writes the tables mid-block would reach
-them. The four top survivors have no better test yet: the TU counter's wrap at
-65,534, a round-robin bit, the winner buffer's skid reset, and the first
-coefficient's read entry under the group (0,0) alternate.
+them. The four top survivors have no better test yet and were not traced: the TU
+counter's low half at 65,534, a bit of dispatch's round-robin pointer, the
+winner buffer's skid reset, and bit 0 (1/256 bit) of the significance rate
+entry on RDOQ's ordinary path.
