@@ -16,6 +16,7 @@ mutants-1         mutation, both levels  c3bcf38  n/a         n/a       n/a     
 lane-place-1      detailed placement     3bf0c90  -639.8      -620.7    n/r     n/r       n/r    19,770 um2 cells, 339.6 x 142.6 um
 place-2 (lane)    detailed placement     3f27ed4  -610.7      -402.6    n/r     n/r       n/r    16,689 um2 cells, 267.8 x 142.6 um
 place-2 (top)     detailed placement     3f27ed4  -471.1      -29.0     n/r     n/r       n/r    824.3 x 295.9 um L, 4 lanes
+lane-place-3      detailed placement     44c75a9  -7.2        -0.007    n/r     n/r       n/r    16,678 um2 cells, 267.8 x 142.6 um
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
 n/a: not applicable to the stage; n/r: not run yet.

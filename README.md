@@ -10,7 +10,7 @@ placed four times in the L-shaped top (`rdo_top`).
 
 ![The placed top: four lanes in an L, the top region and its two winner macros](doc/images/top_placed.png)
 
-*The placed top of run 2 (commit 3f27ed4), 824.3 x 295.9 um with the notch cut away: lanes 0, 1 and 2 along the bottom, lane 3 and the top region above, the winner macros along the notch. The placed lane is in [doc/images/lane_placed.png](doc/images/lane_placed.png).*
+*The placed top of run 2 (commit 3f27ed4), 824.3 x 295.9 um with the notch cut away: lanes 0, 1 and 2 along the bottom, lane 3 and the top region above, the winner macros along the notch. The placed lane of run 3 (commit 44c75a9) is in [doc/images/lane_placed.png](doc/images/lane_placed.png).*
 
 The design is described in [doc/specification.rst](doc/specification.rst)
 (the specification, with its floorplan and clocking),
@@ -26,17 +26,17 @@ off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| 8x8 candidates per lane | 96 cycles at MULTIPLIERS = 4 | 96 cycles (`FIGURE cycles_per_8x8`) | bench `+test=workload`, 4ff7454 |
-| candidate bus | 8 beats per 8x8 | 8 beats, 8 cycles | bench `+test=workload`, 4ff7454 |
-| lane cells | about 26,000, ceiling 52,000 | 130,248 at synthesis (missed) | run 2, 3f27ed4 |
+| 8x8 candidates per lane | 96 cycles at MULTIPLIERS = 4 | 96 cycles (`FIGURE cycles_per_8x8`) | bench `+test=workload`, 44c75a9 |
+| candidate bus | 8 beats per 8x8 | 8 beats, 8 cycles | bench `+test=workload`, 44c75a9 |
+| lane cells | about 26,000, ceiling 52,000 | 127,053 at synthesis (missed) | lane run 3, 44c75a9 |
 | top cells of its own | about 12,000, ceiling 24,000 | 13,071 at synthesis, 14,785 placed | run 2, 3f27ed4 |
-| placed setup at SS, 909 ps | WNS no worse than -45 ps | lane -610.7 ps, top -471.1 ps (missed) | run 2, 3f27ed4 |
-| lane utilization | 53% | 53.7% at global placement | run 2, 3f27ed4 |
+| placed setup at SS, 909 ps | WNS no worse than -45 ps | lane -7.2 ps; top -471.1 ps (missed) | lane run 3, 44c75a9; top run 2, 3f27ed4 |
+| lane utilization | 53% | 51.7% at global placement (band 53 +- 1.5) | lane run 3, 44c75a9 |
 | plain channels | at most 12 um | 10.37 and 10.80 um, no rows | run 2, 3f27ed4 |
-| SLVT share | at most 35% of cells | lane 18.0%, top 20.6% at placement | run 2, 3f27ed4 |
-| scan | every register a scan flop | lane 14,055 scan flops in 4 chains, 455 clock gates with SE on `scan_en`; top 2,439 | run 2, 3f27ed4 |
-| constraints | the specification's limits | `signoff run --early` PARTIAL, sdc, constrained and exceptions passing | top synthesis, c3bcf38 |
-| mutants | 85% of 30, 70% of 20 in control | lane PASS; top 86.7% and 90%, PASS | `make ci` from a clean clone, f34f750 |
+| SLVT share | at most 35% of cells | lane 15.4%, top 20.6% at placement | lane run 3, top run 2 |
+| scan | every register a scan flop | lane 15,497 scan flops in 4 chains, 455 clock gates with SE on `scan_en`; top 2,439 | lane run 3, top run 2 |
+| constraints | the specification's limits | `signoff run --early` PARTIAL at both levels, sdc, constrained, exceptions and taps passing | `make ci` from a clean clone, 44c75a9 |
+| mutants | 85% of 30, 70% of 20 in control | lane PASS; top 86.7% and 100%, PASS | `make ci` from a clean clone, 44c75a9 |
 | routing, IR drop, DRC, LVS, flat timing | see `doc/specification.rst` | not run | |
 
 ## Status
@@ -53,19 +53,17 @@ swap and chains, held to the floorplan and scan targets by
 
 Open items, each with its figure in `runs/` and `signoff/pending`:
 
-- The lane is five times the planned size (130,248 cells at synthesis against
+- The lane is five times the planned size (127,053 cells at synthesis against
   an estimate of 26,000). The transform engines are 100,000 of it: their
   shared core holds a 4 x 32 input buffer so that the 32x32 column pass writes
   in place, and 32-wide term and butterfly registers. The lane outline is
   therefore 268 um wide, not 90 um, the top 824 um, and the top's
   lane-to-top wires exceed the 250 um behind the lane port budgets.
-- Placed setup missed by up to 611 ps in the lane (run 2), in the transform
-  engines' result landing and readout paths, and by 471 ps at the top, from
-  the `res_` inputs through dispatch, which takes the header before any
-  register (`runs/place-2.rst`). The engines were pipelined after run 2
-  (commit 44c75a9): each engine alone now meets 909 ps at SS before
-  placement (+155 ps forward, +94 ps inverse), but the lane has not been
-  placed again with them, and the top's dispatch path is unchanged.
+- Placed setup: the lane with the pipelined engines misses by 7.2 ps on one
+  endpoint in RDOQ (`runs/lane-place-3.rst`), within the -45 ps allowed at
+  placement. The top misses by 471 ps, from the `res_` inputs through
+  dispatch, which takes the header before any register (`runs/place-2.rst`),
+  and has not been placed again with the new lane.
 - Eleven mutants survive at the two levels (`runs/mutants-1.rst`), and the
   top passes its draw by one. They need better tests.
 - Clock trees, routing, GDS, the lane views for the top, power, IR drop,
