@@ -14,7 +14,9 @@ TOP_RTL := $(TOP_RTL)
 
 LANE := build/flow-lane/$(RUN)
 TOP := build/flow-top/$(RUN)
-LANE_VIEWS := $(LANE)/views
+LANE_VIEW_SOURCE ?= 6_final
+LANE_VIEW_STAGE = $(if $(filter 3_place,$(LANE_VIEW_SOURCE)),place,$(if $(filter 4_cts,$(LANE_VIEW_SOURCE)),cts,finish))
+LANE_VIEWS ?= $(LANE)/views-$(LANE_VIEW_SOURCE)
 
 # DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless
 # it comes from the command line. Scan flops and clock gates are barred from
@@ -30,6 +32,7 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=flow/rdo_top/config.mk TOP_RTL="$(TOP_RTL)" LAN
   WORK_HOME=$(TOP) RESULTS_DIR=$(TOP)/results LOG_DIR=$(TOP)/logs \
   REPORTS_DIR=$(TOP)/reports OBJECTS_DIR=$(TOP)/objects
 
+.PHONY: cts-lane global-route-lane route-lane finish-lane cts-top global-route-top route-top finish-top
 .PHONY: all ci test-model signoff-function signoff-lane-function signoff-top-function synth-lane floorplan-lane global-place-lane place-lane views-lane check-lane \
   synth-top floorplan-top global-place-top place-top check-top ci-flow clean FORCE
 all: place-top
@@ -40,7 +43,7 @@ all: place-top
 file_hash = $(shell cat $(1) /dev/null | sha1sum | cut -c1-16)
 text_hash = $(shell echo '$(1)' | sha1sum | cut -c1-16)
 # the part of a config.mk before its first stage heading, and one stage
-config_part = $(shell awk 'BEGIN { keep = 1 } /^\# (synthesis|floorplan|placement)$$/ { keep = ($$0 == "\# $(2)") } keep' $(1) | sha1sum | cut -c1-16)
+config_part = $(shell awk 'BEGIN { keep = 1 } /^\# (synthesis|floorplan|placement|clock tree|routing|finishing)$$/ { keep = ($$0 == "\# $(2)") } keep' $(1) | sha1sum | cut -c1-16)
 
 define stamp
 	@mkdir -p $(dir $(1))
@@ -52,6 +55,7 @@ FLOORPLAN_LIB := flow/lib/floorplan.tcl flow/lib/scan.tcl
 # lane
 LANE_SYNTH_HASH = $(call file_hash,$(LANE_RTL) flow/lib/synth.tcl flow/rdo_lane/flow.sdc constraints/rdo_lane.func.sdc)$(call config_part,flow/rdo_lane/config.mk,synthesis)$(call text_hash,$(SYNTH_DONT_USE))
 LANE_FLOORPLAN_HASH = $(LANE_SYNTH_HASH)$(call file_hash,flow/rdo_lane/die.tcl flow/rdo_lane/floorplan.tcl flow/rdo_lane/pdn.tcl $(FLOORPLAN_LIB))$(call config_part,flow/rdo_lane/config.mk,floorplan)$(call text_hash,$(LAYOUT_DONT_USE))
+LANE_place_HASH = $(LANE_PLACE_HASH)
 LANE_PLACE_HASH = $(LANE_FLOORPLAN_HASH)$(call file_hash,flow/rdo_lane/chains.tcl flow/lib/supplies.tcl)$(call config_part,flow/rdo_lane/config.mk,placement)
 
 $(LANE)/synth.hash: FORCE
@@ -81,18 +85,60 @@ $(LANE)/place.done: $(LANE)/global_place.done
 	  $(LANE)/results/3_place.odb | tee $(LANE)/reports/cells_place.txt
 	touch $@
 
-# Abstract of the placed lane for the top: a LEF, and one Liberty view a
-# corner, each written in a session of its own.
-LANE_VIEWS_HASH = $(LANE_PLACE_HASH)$(call file_hash,flow/lib/views.tcl)
+# Abstract of the lane for the top: a LEF, and one Liberty view a corner,
+# each written in a session of its own. They come from the finished lane,
+# or from an earlier stage (LANE_VIEW_SOURCE = 3_place or 4_cts) so that
+# the top can start before the lane is routed.
+LANE_VIEWS_HASH = $(LANE_$(LANE_VIEW_STAGE)_HASH)$(call file_hash,flow/lib/views.tcl)$(call text_hash,$(LANE_VIEW_SOURCE))
 
+# Views given on the command line are taken as they are.
+ifeq ($(origin LANE_VIEWS),command line)
+$(LANE_VIEWS)/done:
+	test -f $@
+else
 $(LANE_VIEWS)/views.hash: FORCE
 	$(call stamp,$@,$(LANE_VIEWS_HASH))
 
-$(LANE_VIEWS)/done: $(LANE_VIEWS)/views.hash $(LANE)/place.done
+$(LANE_VIEWS)/done: $(LANE_VIEWS)/views.hash $(LANE)/$(LANE_VIEW_STAGE).done
 	for corner in slow fast typical; do \
-	  $(ORFS_LANE) VIEW_CORNER=$$corner VIEWS_DIR=$(LANE_VIEWS) \
+	  $(ORFS_LANE) VIEW_CORNER=$$corner VIEWS_DIR=$(LANE_VIEWS) VIEW_SOURCE=$(LANE_VIEW_SOURCE) \
 	    RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
+	touch $@
+endif
+
+# Clock tree, global and detailed routing, then fill, the final report and
+# the GDS.
+LANE_cts_HASH = $(LANE_CTS_HASH)
+LANE_finish_HASH = $(LANE_FINISH_HASH)
+LANE_CTS_HASH = $(LANE_PLACE_HASH)$(call file_hash,flow/lib/clock.tcl flow/lib/clock_pre.tcl flow/lib/clock_post.tcl flow/rdo_lane/flow_tree.sdc)$(call config_part,flow/rdo_lane/config.mk,clock tree)
+LANE_ROUTE_HASH = $(LANE_CTS_HASH)$(call config_part,flow/rdo_lane/config.mk,routing)
+LANE_FINISH_HASH = $(LANE_ROUTE_HASH)$(call config_part,flow/rdo_lane/config.mk,finishing)
+
+$(LANE)/cts.hash: FORCE
+	$(call stamp,$@,$(LANE_CTS_HASH))
+$(LANE)/route.hash: FORCE
+	$(call stamp,$@,$(LANE_ROUTE_HASH))
+$(LANE)/finish.hash: FORCE
+	$(call stamp,$@,$(LANE_FINISH_HASH))
+
+$(LANE)/cts.done: $(LANE)/cts.hash $(LANE)/place.done
+	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-cts
+	touch $@
+
+$(LANE)/global_route.done: $(LANE)/route.hash $(LANE)/cts.done
+	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-5_1_grt
+	touch $@
+
+$(LANE)/route.done: $(LANE)/global_route.done
+	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(LANE)/finish.done: $(LANE)/finish.hash $(LANE)/route.done
+	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-finish
+	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" gds
+	$(OPENROAD) -no_init -exit -python scripts/vt_share.py --name rdo_lane --max-slvt 35 \
+	  $(LANE)/results/6_final.odb | tee $(LANE)/reports/cells_final.txt
 	touch $@
 
 synth-lane: $(LANE)/synth.done
@@ -100,6 +146,10 @@ floorplan-lane: $(LANE)/floorplan.done
 global-place-lane: $(LANE)/global_place.done
 place-lane: $(LANE)/place.done
 views-lane: $(LANE_VIEWS)/done
+cts-lane: $(LANE)/cts.done
+global-route-lane: $(LANE)/global_route.done
+route-lane: $(LANE)/route.done
+finish-lane: $(LANE)/finish.done
 
 check-lane: $(LANE)/global_place.done
 	$(OPENROAD) -no_init -exit -python scripts/check_floorplan.py --level lane \
@@ -141,10 +191,44 @@ $(TOP)/place.done: $(TOP)/global_place.done
 	  $(TOP)/results/3_place.odb | tee $(TOP)/reports/cells_place.txt
 	touch $@
 
+TOP_CTS_HASH = $(TOP_PLACE_HASH)$(call file_hash,flow/lib/clock.tcl flow/lib/clock_pre.tcl flow/lib/clock_post.tcl flow/rdo_top/flow_tree.sdc)$(call config_part,flow/rdo_top/config.mk,clock tree)
+TOP_ROUTE_HASH = $(TOP_CTS_HASH)$(call config_part,flow/rdo_top/config.mk,routing)
+TOP_FINISH_HASH = $(TOP_ROUTE_HASH)$(call config_part,flow/rdo_top/config.mk,finishing)
+
+$(TOP)/cts.hash: FORCE $(LANE_VIEWS)/done
+	$(call stamp,$@,$(TOP_CTS_HASH))
+$(TOP)/route.hash: FORCE $(LANE_VIEWS)/done
+	$(call stamp,$@,$(TOP_ROUTE_HASH))
+$(TOP)/finish.hash: FORCE $(LANE_VIEWS)/done
+	$(call stamp,$@,$(TOP_FINISH_HASH))
+
+$(TOP)/cts.done: $(TOP)/cts.hash $(TOP)/place.done
+	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-cts
+	touch $@
+
+$(TOP)/global_route.done: $(TOP)/route.hash $(TOP)/cts.done
+	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-5_1_grt
+	touch $@
+
+$(TOP)/route.done: $(TOP)/global_route.done
+	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP)/finish.done: $(TOP)/finish.hash $(TOP)/route.done
+	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-finish
+	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" gds
+	$(OPENROAD) -no_init -exit -python scripts/vt_share.py --name rdo_top --max-slvt 35 \
+	  $(TOP)/results/6_final.odb | tee $(TOP)/reports/cells_final.txt
+	touch $@
+
 synth-top: $(TOP)/synth.done
 floorplan-top: $(TOP)/floorplan.done
 global-place-top: $(TOP)/global_place.done
 place-top: $(TOP)/place.done
+cts-top: $(TOP)/cts.done
+global-route-top: $(TOP)/global_route.done
+route-top: $(TOP)/route.done
+finish-top: $(TOP)/finish.done
 
 # The top is checked once legalized: global placement leaves a few repair
 # buffers where it inserted them, which can be in the notch.

@@ -67,9 +67,9 @@ reason = "scan flops are swapped in and chains stitched after placement"
 
 [[macro]]
 name = "rdo_lane"
-lef = "build/flow-lane/base/views/rdo_lane.lef"
+lef = "build/flow-lane/base/views-6_final/rdo_lane.lef"
 gds = "build/flow-lane/base/results/6_final.gds"
-lib = { slow = "build/flow-lane/base/views/rdo_lane_slow.lib", typical = "build/flow-lane/base/views/rdo_lane_typical.lib", fast = "build/flow-lane/base/views/rdo_lane_fast.lib" }
+lib = { slow = "build/flow-lane/base/views-6_final/rdo_lane_slow.lib", typical = "build/flow-lane/base/views-6_final/rdo_lane_typical.lib", fast = "build/flow-lane/base/views-6_final/rdo_lane_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -71,3 +71,20 @@ export MAX_ROUTING_LAYER = M5
 export POST_GLOBAL_PLACE_TCL = flow/rdo_lane/chains.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/supplies.tcl
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
+
+# clock tree
+# Macro clock pins leave the tree builder and join the register tree after
+# it. Timing repair runs in the hook, once the SDC has been read again with
+# the port budgets counted from the tree's mean arrival.
+export PRE_CTS_TCL = flow/lib/clock_pre.tcl
+export POST_CTS_TCL = flow/lib/clock_post.tcl
+export FLOW_SDC = flow/rdo_lane/flow_tree.sdc
+export SKIP_REPORT_METRICS = 1
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+# Hold inside the lane reads a few ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5
+
+# routing
+export POST_DETAIL_ROUTE_TCL = flow/lib/supplies.tcl

@@ -60,3 +60,19 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_TCL = flow/rdo_top/chains.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/supplies.tcl
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
+
+# clock tree
+# The winner macros leave the tree builder and join the register tree
+# after it, as in the lane. The lanes stay on the tree, which reaches each
+# lane's clock pin early by the insertion delay that its view gives.
+export PRE_CTS_TCL = flow/lib/clock_pre.tcl
+export POST_CTS_TCL = flow/lib/clock_post.tcl
+export FLOW_SDC = flow/rdo_top/flow_tree.sdc
+export SKIP_REPORT_METRICS = 1
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5
+
+# routing
+export POST_DETAIL_ROUTE_TCL = flow/lib/supplies.tcl
