@@ -112,7 +112,7 @@ endif
 LANE_cts_HASH = $(LANE_CTS_HASH)
 LANE_finish_HASH = $(LANE_FINISH_HASH)
 LANE_CTS_HASH = $(LANE_PLACE_HASH)$(call file_hash,flow/lib/clock.tcl flow/lib/clock_pre.tcl flow/lib/clock_post.tcl flow/rdo_lane/flow_tree.sdc)$(call config_part,flow/rdo_lane/config.mk,clock tree)
-LANE_ROUTE_HASH = $(LANE_CTS_HASH)$(call config_part,flow/rdo_lane/config.mk,routing)
+LANE_ROUTE_HASH = $(LANE_CTS_HASH)$(call file_hash,flow/lib/route_repair.tcl)$(call config_part,flow/rdo_lane/config.mk,routing)
 LANE_FINISH_HASH = $(LANE_ROUTE_HASH)$(call config_part,flow/rdo_lane/config.mk,finishing)
 
 $(LANE)/cts.hash: FORCE
@@ -192,7 +192,7 @@ $(TOP)/place.done: $(TOP)/global_place.done
 	touch $@
 
 TOP_CTS_HASH = $(TOP_PLACE_HASH)$(call file_hash,flow/lib/clock.tcl flow/lib/clock_pre.tcl flow/lib/clock_post.tcl flow/rdo_top/flow_tree.sdc)$(call config_part,flow/rdo_top/config.mk,clock tree)
-TOP_ROUTE_HASH = $(TOP_CTS_HASH)$(call config_part,flow/rdo_top/config.mk,routing)
+TOP_ROUTE_HASH = $(TOP_CTS_HASH)$(call file_hash,flow/lib/route_repair.tcl)$(call config_part,flow/rdo_top/config.mk,routing)
 TOP_FINISH_HASH = $(TOP_ROUTE_HASH)$(call config_part,flow/rdo_top/config.mk,finishing)
 
 $(TOP)/cts.hash: FORCE $(LANE_VIEWS)/done
@@ -241,7 +241,7 @@ check-top: $(TOP)/place.done
 # The flow's part of CI: the lane through global placement with its checks,
 # and the early sign-off of the lane on that database and of the top on its
 # netlist.
-ci-flow: check-lane $(TOP)/synth.done
+ci-flow: check-lane $(TOP)/synth.done check-xprop check-cost-path
 	signoff run signoff/rdo_lane.toml --early $(LANE)/results/3_3_place_gp.odb
 	signoff run signoff/rdo_top.toml --early $(TOP)/results/1_2_yosys.v
 
@@ -278,3 +278,31 @@ clean:
 	rm -rf $(LANE) $(TOP)
 
 FORCE:
+
+# The project's own checks of what sign-off does not measure: scan shift
+# through every chain of each finished level, no control output of rdo_top
+# unknown after reset, and a lane's cost in the decision register within 5
+# cycles. The grant wait of two cycles is the specification's and is added
+# to the measured register stages.
+.PHONY: check-scan-lane check-scan-top check-xprop check-cost-path check-own
+
+check-scan-lane: $(LANE)/finish.done
+	$(PYTHON) scripts/scan_shift.py --level lane --work $(LANE)/checks/scan $(LANE)/results/6_final.odb
+
+check-scan-top: $(TOP)/finish.done $(LANE)/finish.done
+	$(PYTHON) scripts/scan_shift.py --level top --lane-netlist $(LANE)/results/6_final.odb \
+	  --work $(TOP)/checks/scan $(TOP)/results/6_final.odb
+
+check-xprop:
+	$(PYTHON) scripts/xcheck.py --work build/checks/xprop
+
+check-cost-path: $(TOP)/synth.done $(LANE)/synth.done
+	$(PYTHON) scripts/cost_path.py --grant-wait 2 --lane-netlist $(LANE)/results/1_2_yosys.v \
+	  --work $(TOP)/checks/cost $(TOP)/results/1_2_yosys.v
+
+check-own: check-scan-lane check-scan-top check-xprop check-cost-path
+
+# Bump feed points of the top's grid, committed in signoff/rdo_top.bumps.toml
+bumps-top: $(TOP)/floorplan.done
+	$(OPENROAD) -no_init -exit -python scripts/bump_sources.py $(TOP)/results/2_floorplan.odb \
+	  --out signoff/rdo_top.bumps.toml

@@ -3,7 +3,7 @@
 # The tree builder puts every macro on one separate tree, which clocks the
 # SRAMs well apart from the flops around them and costs hold buffers on all
 # their pins. Their clock pins are taken off before the tree and joined to
-# the nearest leaf of the ungated register tree after it.
+# the ungated register tree after it.
 proc clock_detach_macros {pattern} {
   set ::detached_macro_clocks {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -42,6 +42,9 @@ proc clock_root {net} {
   return ""
 }
 
+# Each macro gets a buffer of its own beside its clock pins, driven from the
+# net above the leaf that clocks its nearest flop. The macro is then clocked
+# with that leaf, and no leaf net is stretched to reach it.
 proc clock_attach_macros {} {
   set block [ord::get_db_block]
   set sinks {}
@@ -51,11 +54,20 @@ proc clock_attach_macros {} {
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
     lappend sinks $clock
   }
-  set roots {}
+
+  # clock pins by macro
+  set macros {}
   foreach entry $::detached_macro_clocks {
     lassign $entry iterm root_net
-    set root [clock_root [[ord::get_db_block] findNet $root_net]]
-    if {$root eq ""} { error "clock: [[$iterm getInst] getName] was not on a clock port's ungated net" }
+    dict lappend macros [[$iterm getInst] getName] $entry
+  }
+
+  set roots {}
+  set count 0
+  dict for {name entries} $macros {
+    lassign [lindex $entries 0] iterm root_net
+    set root [clock_root [$block findNet $root_net]]
+    if {$root eq ""} { error "clock: $name was not on a clock port's ungated net" }
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance 1e18
@@ -64,15 +76,36 @@ proc clock_attach_macros {} {
       set distance [expr {abs($sx - $x) + abs($sy - $y)}]
       if {$distance >= $best_distance} continue
       set net [$sink getNet]
-      set name [$net getName]
-      if {![dict exists $roots $name]} { dict set roots $name [clock_root $net] }
-      if {[dict get $roots $name] ne $root} continue
+      set net_name [$net getName]
+      if {![dict exists $roots $net_name]} { dict set roots $net_name [clock_root $net] }
+      if {[dict get $roots $net_name] ne $root} continue
       set best $net
       set best_distance $distance
     }
-    if {$best eq ""} { error "clock: no ungated leaf of $root for [[$iterm getInst] getName]" }
-    $iterm connect $best
-    puts [format "clock: %s/%s on %s, %.1f um from its nearest flop" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    if {$best eq ""} { error "clock: no ungated leaf of $root for $name" }
+
+    # the leaf's buffer and the net that drives it
+    set leaf ""
+    foreach term [$best getITerms] {
+      if {[$term isOutputSignal]} { set leaf [$term getInst] }
+    }
+    set parent ""
+    foreach term [$leaf getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} { set parent [$term getNet] }
+    }
+    if {$parent eq ""} { error "clock: leaf [$leaf getName] has no input net" }
+
+    set pins {}
+    foreach entry $entries {
+      set term [lindex $entry 0]
+      $term connect $parent
+      lappend pins "$name/[[$term getMTerm] getName]"
+    }
+    insert_buffer -buffer_cell [[$leaf getMaster] getName] -net [$parent getName] \
+      -load_pins $pins -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name clkbuf_macro_$count -net_name clknet_macro_$count
+    puts [format "clock: %s on a %s from %s, %.1f um from its nearest flop" $name \
+      [[$leaf getMaster] getName] [$parent getName] [expr {$best_distance / 1000.0}]]
+    incr count
   }
 }

@@ -83,8 +83,12 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 # Hold inside the lane reads a few ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
 # routing
+# The stock repair after global routing is replaced by bounded passes.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/lib/route_repair.tcl
+export ROUTE_REPAIR_ITERATIONS = 1500
 export POST_DETAIL_ROUTE_TCL = flow/lib/supplies.tcl
