@@ -95,17 +95,22 @@ proc clock_attach_macros {} {
     }
     if {$parent eq ""} { error "clock: leaf [$leaf getName] has no input net" }
 
-    set pins {}
-    foreach entry $entries {
-      set term [lindex $entry 0]
-      $term connect $parent
-      lappend pins "$name/[[$term getMTerm] getName]"
+    set master [$leaf getMaster]
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_$count]
+    set net [odb::dbNet_create $block clknet_macro_$count]
+    $net setSigType CLOCK
+    foreach term [$buffer getITerms] {
+      if {[$term isInputSignal]} { $term connect $parent }
+      if {[$term isOutputSignal]} { $term connect $net }
     }
-    insert_buffer -buffer_cell [[$leaf getMaster] getName] -net [$parent getName] \
-      -load_pins $pins -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name clkbuf_macro_$count -net_name clknet_macro_$count
+    foreach entry $entries {
+      [lindex $entry 0] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     puts [format "clock: %s on a %s from %s, %.1f um from its nearest flop" $name \
-      [[$leaf getMaster] getName] [$parent getName] [expr {$best_distance / 1000.0}]]
+      [$master getName] [$parent getName] [expr {$best_distance / 1000.0}]]
     incr count
   }
+  global_connect
 }
