@@ -302,6 +302,39 @@ check-cost-path: $(TOP)/synth.done $(LANE)/synth.done
 
 check-own: check-scan-lane check-scan-top check-xprop check-cost-path
 
+# Clock tree figures at each corner (insertion, port-register skew, slew)
+# and flat timing across the four lanes and the top in both modes, one
+# session a mode and corner.
+STA ?= sta
+FLAT := build/flat/$(RUN)
+.PHONY: clock-tree-lane clock-tree-top flat-timing
+
+clock-tree-lane: $(LANE)/finish.done
+	status=0; for corner in slow fast typical; do \
+	  CLOCK_ODB=$(LANE)/results/6_final.odb CLOCK_SPEF=$(LANE)/results/6_final.spef CLOCK_CORNER=$$corner \
+	    $(OPENROAD) -no_init -exit scripts/clock_tree.tcl > $(LANE)/reports/clock_tree_$$corner.txt 2>&1 || status=1; \
+	  tail -n 22 $(LANE)/reports/clock_tree_$$corner.txt; \
+	done; exit $$status
+
+clock-tree-top: $(TOP)/finish.done
+	status=0; for corner in slow fast typical; do \
+	  CLOCK_ODB=$(TOP)/results/6_final.odb CLOCK_SPEF=$(TOP)/results/6_final.spef CLOCK_CORNER=$$corner \
+	  LANE_VIEWS=$(LANE_VIEWS) \
+	    $(OPENROAD) -no_init -exit scripts/clock_tree.tcl > $(TOP)/reports/clock_tree_$$corner.txt 2>&1 || status=1; \
+	  tail -n 22 $(TOP)/reports/clock_tree_$$corner.txt; \
+	done; exit $$status
+
+flat-timing: $(LANE)/finish.done $(TOP)/finish.done
+	mkdir -p $(FLAT)
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner PYTHON=$(PYTHON) \
+	  LANE_NETLIST=$(LANE)/results/6_final.v LANE_SPEF=$(LANE)/results/6_final.spef \
+	  TOP_NETLIST=$(TOP)/results/6_final.v TOP_SPEF=$(TOP)/results/6_final.spef \
+	  BOUNDARY_SPEF=$(FLAT)/boundary.spef \
+	    $(STA) -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(FLAT)/$${mode}_$${corner}.txt 2>&1 || status=1; \
+	  grep -E '^(func|shift) |^FAIL|^FLAT TIMING' $(FLAT)/$${mode}_$${corner}.txt; \
+	done; done; exit $$status
+
 # Bump feed points of the top's grid, committed in signoff/rdo_top.bumps.toml
 bumps-top: $(TOP)/floorplan.done
 	$(OPENROAD) -no_init -exit -python scripts/bump_sources.py $(TOP)/results/2_floorplan.odb \
