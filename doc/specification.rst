@@ -555,14 +555,29 @@ request with no cost outstanding.
 Top internals
 -------------
 
+Every ``res_`` input is loaded into a port register in every cycle, with no
+logic in front of it, and ``res_ready`` is a register of its own. We do this
+because the inputs cross lane 3 from the west edge and reach T with little of
+the cycle left. Dispatch reads the beat from the port registers in the cycle
+after the port takes it. A beat that dispatch does not take then moves to a
+skid register, and the port takes no more until it has gone. The port
+registers also capture CTRL.rdoq_en, LAMBDA and RDOQ_WEIGHT with every beat,
+so a TU is still priced with the settings in force at the edge where the port
+took its first beat.
+
 Dispatch gives each TU the next of eight slots at its first beat, and with it
 N*N/4 consecutive words of the 512-word winner ring (wl0 holds words 0 to 255
 and wl1 words 256 to 511, wrapping). Slots and words are freed in TU order
 when the TU's last word has been taken on ``lvl_``, so both are used as rings.
-At a TU boundary ``res_ready`` rises at once when a slot and 256 words are
-free. Otherwise it stays low for one cycle while dispatch reads the offered
-header, and rises if that size fits. It is also low in the cycle after a TU's
-first beat, because the room counts are registered.
+
+``res_ready`` for a cycle is decided before the beat taken in the cycle
+before can be read, so it follows from the framing state and must suit both
+the case where that beat came and the case where it did not. Inside a TU it
+stays high. At a TU boundary it stays high when a slot and 256 words are
+free. Otherwise it is low for two cycles while the offered header reaches the
+port registers, and rises if that size fits. The same two cycles follow a
+TU of one 4x4 candidate, because the room counts are registered. It is also
+low while a first beat waits for a lane.
 
 Dispatch sends each candidate to the next lane in round-robin order that shows
 ``cand_ready`` for its size, is not receiving, and has room in its slot queue.
@@ -584,6 +599,28 @@ copied. A slot closes when all its costs are in and nothing is pending or
 copying, and closed slots stream on ``lvl_`` in TU order. When a copy write
 and a stream read need the same macro, the write goes first.
 
-The path from a lane's cost register to the decision register is three
-registered stages (top input, compare, decision) after a grant wait of up to
-two cycles, so a cost is decided within five cycles of the lane's register.
+Costs are taken in rounds of three cycles. A grant in the first cycle of a
+round lets at most one cost per lane into the top's input register at the
+end of the second. The best cost of each lane's head slot is read into a
+register in that second cycle too, so the third cycle holds only the compares
+of each arriving cost with that best and with the other costs for the same
+slot. The decision writes the new best at the end of the next round's first
+cycle, before the next costs are compared. A lane whose cost lost is granted
+again in the next round, and one whose cost won is not granted until its keep
+has been copied or dropped. Every lane takes the same path, so the far lane's
+crossing is one registered cycle from its ``cost_value`` port to the top's
+input register.
+
+===========================  ======  ==========================================
+path                         cycles  registers
+===========================  ======  ==========================================
+``res_`` port to ``cand_``   2       port register, ``cand_data``
+lane cost to the TU's best   3 to 5  grant wait of 0 to 2 cycles, then the top
+                                     input (``key_q``), the compare (``win``,
+                                     ``cmp_key``) and the best (``slot_best``)
+===========================  ======  ==========================================
+
+A cost therefore reaches the register that holds its TU's best within five
+cycles of leaving the lane's ``cost_value`` register, unless a pending keep
+holds its lane. The grant is decided a cycle ahead, so a lane released in the
+last cycle of a round waits one more round.

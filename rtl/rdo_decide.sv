@@ -140,19 +140,29 @@ module rdo_decide
     );
   end
 
-  // Comparison stage
+  // Best of each lane's head slot, read in the cycle before the costs
+  // arrive. A pop moves the head at the end of the decision cycle, and a new
+  // best is written in that cycle too, so both are current by then.
+  logic [3:0]                 head_has_best;
+  logic [KEY_WIDTH-1:0]       head_best [4];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      head_has_best[i] <= slot_has_best[head_slot[i]];
+      head_best[i] <= slot_best[head_slot[i]];
+    end
+  end
+
+  // Comparison stage. A cost wins when it beats its slot's best and every
+  // other cost for the same slot in this round, ties going to the lower
+  // candidate index through the key.
   logic [3:0]                 below_best;
   logic [3:0]                 lane_below [4];
-  logic [3:0]                 cmp_arrive;
-  logic [3:0]                 cmp_below_best;
-  logic [3:0]                 cmp_lane_below [4];
-  logic [3:0]                 cmp_same [4];
-  logic [KEY_WIDTH-1:0]       cmp_key [4];
-  logic [2:0]                 cmp_slot [4];
+  logic [3:0]                 arrive_win;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      below_best[i] = !slot_has_best[head_slot[i]] || key_q[i] < slot_best[head_slot[i]];
+      below_best[i] = !head_has_best[i] || key_q[i] < head_best[i];
       lane_below[i] = 4'b0000;
     end
 
@@ -164,59 +174,62 @@ module rdo_decide
         end
       end
     end
+
+    for (int i = 0; i < 4; i++) begin
+      arrive_win[i] = arrive[i] && below_best[i];
+      for (int j = 0; j < 4; j++) begin
+        if (j != i && arrive[j] && head_slot[i] == head_slot[j] && !lane_below[i][j]) begin
+          arrive_win[i] = 1'b0;
+        end
+      end
+    end
   end
+
+  logic [3:0]                 cmp_arrive;
+  logic [3:0]                 win;
+  logic [KEY_WIDTH-1:0]       cmp_key [4];
+  logic [SLOTS-1:0]           cmp_slot [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmp_arrive <= 4'b0000;
+      win <= 4'b0000;
     end else begin
       cmp_arrive <= arrive;
+      win <= arrive_win;
     end
   end
 
   always_ff @(posedge clk) begin
     if (phase == 2'd2) begin
       for (int i = 0; i < 4; i++) begin
-        cmp_below_best[i] <= below_best[i];
-        cmp_lane_below[i] <= lane_below[i];
         cmp_key[i] <= key_q[i];
-        cmp_slot[i] <= head_slot[i];
-        for (int j = 0; j < 4; j++) begin
-          cmp_same[i][j] <= (head_slot[i] == head_slot[j]);
+        for (int s = 0; s < SLOTS; s++) begin
+          cmp_slot[i][s] <= (head_slot[i] == 3'(s));
         end
       end
     end
   end
 
   // Decision stage
-  logic [3:0]                 win;
   logic [SLOTS-1:0]           slot_win;
   logic [1:0]                 slot_win_lane [SLOTS];
   logic [KEY_WIDTH-1:0]       slot_win_key [SLOTS];
   logic [2:0]                 slot_arrivals [SLOTS];
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      win[i] = cmp_arrive[i] && cmp_below_best[i];
-      for (int j = 0; j < 4; j++) begin
-        if (j != i && cmp_arrive[j] && cmp_same[i][j] && !cmp_lane_below[i][j]) begin
-          win[i] = 1'b0;
-        end
-      end
-    end
-
     for (int s = 0; s < SLOTS; s++) begin
       slot_win[s] = 1'b0;
       slot_win_lane[s] = 2'd0;
       slot_win_key[s] = '0;
       slot_arrivals[s] = 3'd0;
       for (int i = 0; i < 4; i++) begin
-        if (win[i] && cmp_slot[i] == 3'(s)) begin
+        if (win[i] && cmp_slot[i][s]) begin
           slot_win[s] = 1'b1;
           slot_win_lane[s] = slot_win_lane[s] | 2'(i);
           slot_win_key[s] = slot_win_key[s] | cmp_key[i];
         end
-        if (cmp_arrive[i] && cmp_slot[i] == 3'(s)) begin
+        if (cmp_arrive[i] && cmp_slot[i][s]) begin
           slot_arrivals[s] = slot_arrivals[s] + 3'd1;
         end
       end
@@ -286,7 +299,9 @@ module rdo_decide
     end
   end
 
-  // Lane grants and requests
+  // Lane grants and requests. A lane whose arriving cost wins becomes busy
+  // only after the decision, so it is left out of the next round's grant
+  // here. A lane whose cost lost is granted again at once.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_busy <= 4'b0000;
@@ -297,7 +312,7 @@ module rdo_decide
       lvl_req_keep <= 4'b0000;
     end else begin
       lane_busy <= (lane_busy & ~release_lane) | win;
-      grant <= (phase == 2'd2) ? (~lane_busy & ~arrive) : 4'b0000;
+      grant <= (phase == 2'd2) ? (~lane_busy & ~arrive_win) : 4'b0000;
       grant_d1 <= grant;
       grant_d2 <= grant_d1;
       lvl_req_valid <= drop | keep;

@@ -1,11 +1,11 @@
 // Candidate dispatch from the residual port to the lanes.
-// Beats are framed by sop and the beat count of each size, and every
-// candidate goes whole to one lane, chosen round-robin among the lanes that
-// have room for it. A TU takes one of eight slots and N*N/4 words of the
-// winner ring from its first beat until its levels have left the block, and
-// the aclk settings are sampled onto cfg_ when that beat is taken. res_ready
-// is a register, so when the ring is too full for a 32x32 TU we look at the
-// waiting first beat for a cycle before we take it.
+// Every beat lands in the port registers, with the aclk settings beside it,
+// before dispatch looks at it. Beats are framed by sop and the beat count of
+// each size, and every candidate goes whole to one lane, chosen round-robin
+// among the lanes that have room for it. A TU takes one of eight slots and
+// N*N/4 words of the winner ring from its first beat until its levels have
+// left the block. When the ring is too full for a 32x32 TU we read the
+// waiting first beat from the port registers before the port takes it.
 module rdo_dispatch
   import rdo_pkg::*;
 (
@@ -71,7 +71,7 @@ module rdo_dispatch
     return 10'd4 << (2 * size);
   endfunction
 
-  logic                 res_ready_r;
+  logic                 beat_ready;
   logic                 hunting;
   logic                 tu_active;
   logic [6:0]           beats_left;
@@ -94,8 +94,82 @@ module rdo_dispatch
   logic [3:0]           pick_lane [4];
   logic [1:0]           pick_next_rr [4];
 
-  assign res_ready = res_ready_r;
   assign tus_open = (open_count != 4'd0);
+
+  // Port registers. The residual inputs cross lane 3 to reach us and arrive
+  // late, so every input is loaded into a register in every cycle with no
+  // logic in front of it, and res_ready is a register of its own. A beat in
+  // the port registers that dispatch does not take at once moves to the skid
+  // registers. The port takes a beat only when neither holds one that will
+  // still be waiting, which needs res_ready decided one beat ahead of
+  // dispatch (see below). The settings are captured with each beat, which
+  // keeps their sampling edge at the port.
+  localparam int SETTINGS_WIDTH = LAMBDA_WIDTH + WEIGHT_WIDTH + 1;
+
+  logic                         port_ready;
+  logic                         port_blocked;
+  logic                         port_valid;
+  logic                         port_taken;
+  logic [RES_WIDTH-1:0]         port_data;
+  logic [HEADER_WIDTH-1:0]      port_header;
+  logic [SETTINGS_WIDTH-1:0]    port_settings;
+  logic                         skid_valid;
+  logic [RES_WIDTH-1:0]         skid_data;
+  logic [HEADER_WIDTH-1:0]      skid_header;
+  logic [SETTINGS_WIDTH-1:0]    skid_settings;
+
+  assign res_ready = !port_blocked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_taken <= 1'b0;
+    end else begin
+      port_valid <= res_valid;
+      port_taken <= port_ready;
+    end
+    port_data <= res_data;
+    port_header <= res_header;
+    port_settings <= {reg_lambda, reg_weight, reg_rdoq_en};
+  end
+
+  // The beat offered to dispatch
+  logic                         beat_valid;
+  logic [RES_WIDTH-1:0]         beat_data;
+  logic [HEADER_WIDTH-1:0]      beat_header;
+  logic [LAMBDA_WIDTH-1:0]      beat_lambda;
+  logic [WEIGHT_WIDTH-1:0]      beat_weight;
+  logic                         beat_rdoq_en;
+  logic                         main_free;
+
+  assign beat_valid = skid_valid || (port_valid && port_taken);
+  assign beat_data = skid_valid ? skid_data : port_data;
+  assign beat_header = skid_valid ? skid_header : port_header;
+  assign {beat_lambda, beat_weight, beat_rdoq_en} = skid_valid ? skid_settings : port_settings;
+  assign main_free = !beat_valid || beat_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= !main_free;
+    end
+    if (!skid_valid) begin
+      skid_data <= port_data;
+      skid_header <= port_header;
+      skid_settings <= port_settings;
+    end
+  end
+
+  // A beat offered while res_ready was low is held by the source, so the
+  // port registers show the header that is still waiting.
+  logic       peek_valid;
+  logic [1:0] peek_size;
+  logic       peek_first;
+
+  assign peek_valid = port_valid && !port_taken;
+  assign peek_size = port_header[HDR_SIZE +: 2];
+  assign peek_first = port_header[HDR_SOP] && (port_header[HDR_CAND +: 4] == 4'd0);
 
   // Beat classification
   logic       accept;
@@ -111,10 +185,10 @@ module rdo_dispatch
   logic       err_tu;
   logic       err_sop;
 
-  assign accept = res_valid && res_ready_r;
-  assign hdr_sop = res_header[HDR_SOP];
-  assign hdr_first = hdr_sop && (res_header[HDR_CAND +: 4] == 4'd0);
-  assign hdr_last = res_header[HDR_LAST];
+  assign accept = beat_valid && beat_ready;
+  assign hdr_sop = beat_header[HDR_SOP];
+  assign hdr_first = hdr_sop && (beat_header[HDR_CAND +: 4] == 4'd0);
+  assign hdr_last = beat_header[HDR_LAST];
   assign at_boundary = (beats_left == 7'd0);
 
   assign start_tu = accept && at_boundary && !tu_active && hdr_first;
@@ -132,7 +206,7 @@ module rdo_dispatch
   logic       send_start;
   logic       park;
 
-  assign start_size = parked ? cand_header[HDR_SIZE +: 2] : res_header[HDR_SIZE +: 2];
+  assign start_size = parked ? cand_header[HDR_SIZE +: 2] : beat_header[HDR_SIZE +: 2];
   assign lane_found = pick_has[start_size];
   assign lane_sel = pick_lane[start_size];
   assign send_start = (start || parked) && lane_found;
@@ -151,7 +225,7 @@ module rdo_dispatch
   always_comb begin
     beats_left_next = beats_left;
     if (start) begin
-      case (res_header[HDR_SIZE +: 2])
+      case (beat_header[HDR_SIZE +: 2])
         2'd0: beats_left_next = 7'd1;
         2'd1: beats_left_next = 7'd7;
         2'd2: beats_left_next = 7'd31;
@@ -167,8 +241,8 @@ module rdo_dispatch
 
   // Slots and ring words. TUs leave in the order they open, so a count of
   // open TUs and of used words is all the allocation needs. The counts take
-  // a new TU from tu_open, a cycle after its first beat, to keep the residual
-  // port out of the adders, and fits is stale for that one cycle.
+  // a new TU from tu_open, a cycle after its first beat, to keep the header
+  // out of the adders, and fits is stale for that one cycle.
   assign open_count_next = open_count + 4'(tu_open) - 4'(tu_done);
   assign ring_used_next = ring_used
                         + (tu_open ? tu_words(tu_open_size) : 10'd0)
@@ -176,18 +250,19 @@ module rdo_dispatch
 
   // Inside a TU the next beat is always taken, and a first beat that finds no
   // lane waits in the output register. Between TUs the next beat may open a
-  // TU. With room for a 32x32 TU it is taken at once, otherwise we look at
-  // the offered header while res_ready is low and take it in the next cycle
-  // if its size fits. Room only grows until then, because nothing else opens
-  // a TU. A TU has two beats at least, so the cycle after a first beat is the
-  // only one in which fits can be stale, and we wait it out. The cases are
-  // written out so that the port reaches res_ready through a few levels only.
+  // TU, and the port only takes it once there is room (see below), so a
+  // first beat that lands in the empty beat register is taken at once. A
+  // beat that is waiting there is read while beat_ready is low and taken in
+  // the next cycle if its size fits. Room only grows until then, because
+  // nothing else opens a TU. A TU has two beats at least, so the cycle after
+  // a first beat is the only one in which fits can be stale, and we wait it
+  // out.
   logic room_known;
 
   assign room_known = tables_valid && !hold_req && !tu_open;
   assign open_any = room_known && fits[3];
   assign open_this = room_known
-                  && (fits[3] || (res_valid && (!hdr_first || fits[res_header[HDR_SIZE +: 2]])));
+                  && (fits[3] || (beat_valid && (!hdr_first || fits[beat_header[HDR_SIZE +: 2]])));
 
   always_comb begin
     if (parked) begin
@@ -195,7 +270,7 @@ module rdo_dispatch
     end else if (padding) begin
       ready_next = (beats_left == 7'd1) && open_this;
     end else if (!accept) begin
-      ready_next = !at_boundary || tu_active || open_this;
+      ready_next = !at_boundary || tu_active || (beat_valid ? open_this : port_ready);
     end else if (!at_boundary) begin
       ready_next = !hdr_sop && (beats_left != 7'd1 || tu_active || open_any);
     end else if (tu_active ? hdr_sop : hdr_first) begin
@@ -205,10 +280,46 @@ module rdo_dispatch
     end
   end
 
+  // Port look-ahead. res_ready for the next cycle is decided without knowing
+  // whether the port takes a beat in this cycle, so it must suit both cases,
+  // and it follows from the framing state that dispatch moves to now. A beat
+  // that will be offered to dispatch in the next cycle must be taken then,
+  // and must not end a TU without room for a 32x32 TU behind it. With no
+  // such beat, the next one follows the framing state directly, and one that
+  // may open a TU waits until the port registers show that it fits.
+  logic next_opens;
+  logic held_ends_tu;
+  logic fits_held;
+  logic fits_next;
+
+  assign next_opens = beats_left_next == 7'd0 && !tu_active_next;
+  assign held_ends_tu = beats_left_next == 7'd1 && !tu_active_next;
+  assign fits_held = ready_next && (!held_ends_tu || (open_any && !start_tu));
+  assign fits_next = !next_opens
+                  || (room_known && (fits[3] || (peek_valid && (!peek_first || fits[peek_size]))));
+
+  logic port_ready_next;
+
+  assign port_ready_next = tables_valid && !padding_next && !park
+                        && (main_free ? fits_next && (!port_ready || fits_held) : fits_held);
+
+  // res_ready has a register of its own, whose only load is the pin, so that
+  // it can be placed at the west edge of T. It is kept inverted to stop
+  // synthesis merging it with port_ready.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_ready <= 1'b0;
+      port_blocked <= 1'b1;
+    end else begin
+      port_ready <= port_ready_next;
+      port_blocked <= !port_ready_next;
+    end
+  end
+
   // Framing registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_ready_r <= 1'b0;
+      beat_ready <= 1'b0;
       hunting <= 1'b1;
       tu_active <= 1'b0;
       beats_left <= 7'd0;
@@ -216,7 +327,7 @@ module rdo_dispatch
       padding <= 1'b0;
       held <= 1'b0;
     end else begin
-      res_ready_r <= ready_next;
+      beat_ready <= ready_next;
       if (start_tu) begin
         hunting <= 1'b0;
       end else if (err_no_sop || err_tu || err_sop) begin
@@ -226,7 +337,7 @@ module rdo_dispatch
       beats_left <= beats_left_next;
       parked <= park;
       padding <= padding_next;
-      held <= hold_req && !res_ready_r && at_boundary && !tu_active && !parked && !padding;
+      held <= hold_req && !beat_ready && at_boundary && !tu_active && !parked && !padding;
     end
   end
 
@@ -268,7 +379,7 @@ module rdo_dispatch
 
   // Round-robin pointer and blanking. The blank counter of a lane starts with
   // the first beat on the bus, in the cycle after the choice, which keeps the
-  // residual port out of it, and cand_push covers the lane in that cycle.
+  // header out of it, and cand_push covers the lane in that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rr_lane <= 2'd0;
@@ -360,8 +471,8 @@ module rdo_dispatch
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      cand_data <= res_data;
-      cand_fields <= res_header[HDR_LAST-1:0];
+      cand_data <= beat_data;
+      cand_fields <= beat_header[HDR_LAST-1:0];
       cand_slot <= start_tu ? next_slot : tu_slot;
     end
     cand_last <= (cont || padding) && beats_left == 7'd1;
@@ -372,9 +483,9 @@ module rdo_dispatch
   // before.
   always_ff @(posedge clk) begin
     if (start_tu) begin
-      cfg_lambda <= reg_lambda;
-      cfg_weight <= reg_weight;
-      cfg_rdoq_en <= reg_rdoq_en;
+      cfg_lambda <= beat_lambda;
+      cfg_weight <= beat_weight;
+      cfg_rdoq_en <= beat_rdoq_en;
     end
   end
 
@@ -397,8 +508,8 @@ module rdo_dispatch
     if (start_tu) begin
       tu_open_slot <= next_slot;
       tu_open_base <= ring_next;
-      tu_open_tag <= res_header[HDR_TAG +: 8];
-      tu_open_size <= res_header[HDR_SIZE +: 2];
+      tu_open_tag <= beat_header[HDR_TAG +: 8];
+      tu_open_size <= beat_header[HDR_SIZE +: 2];
     end
     if (start) begin
       tu_close_slot <= start_tu ? next_slot : tu_slot;

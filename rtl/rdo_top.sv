@@ -8,7 +8,10 @@ module rdo_top
   input  logic                        rst_n,
   input  logic                        aresetn,
   input  logic                        scan_en,
+  // The top's own chains are stitched after placement.
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [SCAN_CHAINS-1:0]      scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [SCAN_CHAINS-1:0]      scan_out,
 
   // residuals from the prediction engine
