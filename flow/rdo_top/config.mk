@@ -64,9 +64,11 @@ export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 # clock tree
 # The winner macros leave the tree builder and join the register tree
 # after it, as in the lane. The lanes stay on the tree, which reaches each
-# lane's clock pin early by the insertion delay that its view gives.
+# lane's clock pin early by the insertion delay that its view gives. The
+# register root and aclk's root are then moved by whole buffers so that the
+# top's registers meet the lanes' and aclk meets clk.
 export PRE_CTS_TCL = flow/lib/clock_pre.tcl
-export POST_CTS_TCL = flow/lib/clock_post.tcl
+export POST_CTS_TCL = flow/rdo_top/clock.tcl
 export FLOW_SDC = flow/rdo_top/flow_tree.sdc
 export SKIP_REPORT_METRICS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
