@@ -441,13 +441,28 @@ Clocking
 --------
 
 ``clk`` and ``aclk`` enter at the notch's inner corner, close to T and to the
-middle of the four lanes. Each lane builds its own tree from its ``clk`` pin,
-with the SRAM clock pins on the register tree. The top's tree drives each
-lane's ``clk`` pin early by the lane's own insertion delay, so that lane and
-top registers see the same edge, and the ``aclk`` tree is built to the
-insertion of the ``clk`` tree at the top's registers. Every register is a scan
-flop, and clock gates are ICG cells inserted in synthesis on enable groups
-with their test enable on ``scan_en``.
+middle of the four lanes. Each lane builds its own tree from its ``clk`` pin.
+The tree builder would put the SRAMs on a tree of their own, clocked well
+apart from the flops around them, so their clock pins are taken off the net
+before the tree is built. After it, each SRAM gets a leaf buffer of its own
+beside its pins, driven from the net above the leaf that clocks its nearest
+flop, so that it is clocked with that leaf and no leaf net is stretched to
+reach it.
+
+At the top the tree builder balances the register tree against its macro
+tree, whose sinks are the lanes (with the insertion delay that their views
+give) and the clock gates, by a chain of delay buffers at the register root.
+It builds ``aclk`` as a separate tree. The two clocks are synchronous and meet
+in the register file, and the top's registers meet the lanes' registers at
+every lane port, so the flow then moves the register root's chain and a chain
+ahead of ``aclk``'s root by whole buffers until the mean arrivals at SS agree
+within one buffer (about 17 ps). In top run 4 the tree builder left the
+lanes' registers at 770 ps, the top's ``clk`` registers at 845 ps and its
+``aclk`` registers at 200 ps. Taking 8 of 37 buffers out of the register root
+and putting 39 ahead of ``aclk`` brought them to 770, 776 and 781 ps.
+
+Every register is a scan flop, and clock gates are ICG cells inserted in
+synthesis on enable groups with their test enable on ``scan_en``.
 
 Port budgets
 ------------

@@ -104,9 +104,10 @@ proc balance_lengthen {port master count round} {
   }
 }
 
-# The clocks are those of the placed design's SDC. The full SDC is read
-# once the trees are balanced, so that its port delays count from the
-# final mean arrival.
+# The mean arrivals are measured as the port budgets count them. The clocks
+# are those of the placed design's SDC. The full SDC is read once the trees
+# are balanced, so that its port delays count from the final mean arrival.
+source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
