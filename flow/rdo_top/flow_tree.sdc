@@ -7,5 +7,5 @@ source flow/rdo_top/flow.sdc
 # cycles, so that repair spends nothing on them at the functional periods.
 set_multicycle_path -setup 11 -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -hold 10 -from [get_ports scan_en] -to [get_clocks clk]
-set_multicycle_path -setup 5 -from [get_ports scan_en] -to [get_clocks aclk]
-set_multicycle_path -hold 4 -from [get_ports scan_en] -to [get_clocks aclk]
+set_multicycle_path -setup -end 5 -from [get_ports scan_en] -to [get_clocks aclk]
+set_multicycle_path -hold -end 4 -from [get_ports scan_en] -to [get_clocks aclk]
