@@ -200,6 +200,8 @@ module rdo_tb;
 
   string case_name;
   string case_folder = "tests/cases";
+  int free_beat;
+  int free_line;
   int tu_count;
   int burst_count;
   int tu_first_beat [MAX_TUS];
@@ -282,6 +284,8 @@ module rdo_tb;
     check_equal({name, " beats"}, beat, length_mem[0][95:64]);
     check_equal({name, " rate-table words"}, burst_count * REFRESH_WORDS, length_mem[0][63:32]);
     check_equal({name, " expected lines"}, expected, length_mem[0][31:0]);
+    free_beat = beat;
+    free_line = expected;
     $display("case %s: %0d TUs, %0d refresh bursts", name, tu_count, burst_count);
   endtask
 
@@ -1103,6 +1107,54 @@ module rdo_tb;
     end
   endtask
 
+  // TUs of zero residuals, made up by the bench behind the loaded case. At
+  // lambda 0 every candidate of such a TU costs 0, so candidate 0 wins with
+  // all levels 0 whatever the tables hold.
+  function automatic logic [HEADER_WIDTH-1:0] zero_header(input int size, input int candidate, input bit last,
+                                                          input logic [7:0] tag);
+    logic [HEADER_WIDTH-1:0] header;
+    header = '0;
+    header[HDR_SIZE+:2] = 2'(size);
+    header[HDR_QP+:6] = 6'd30;
+    header[HDR_CAND+:4] = 4'(candidate);
+    header[HDR_LAST] = last;
+    header[HDR_SOP] = 1'b1;
+    header[HDR_TAG+:8] = tag;
+    return header;
+  endfunction
+
+  function automatic int make_zero_tu(input int size, input int candidates);
+    int tu;
+    int beats;
+    logic [7:0] tag;
+
+    tu = tu_count;
+    tag = 8'(8'hA0 + tu);
+    beats = candidate_beats(size);
+    tu_first_beat[tu] = free_beat;
+    tu_size[tu] = size;
+    tu_candidates[tu] = candidates;
+    tu_beats[tu] = candidates * beats;
+    tu_words[tu] = 4 << (2 * size);
+    tu_exp[tu] = free_line;
+    tu_lambda[tu] = 24'd0;
+    tu_weight[tu] = shadow_weight;
+    tu_rdoq_en[tu] = shadow_rdoq_en;
+    tu_burst[tu] = bursts_sent;
+    for (int beat = 0; beat < tu_beats[tu]; beat++) begin
+      logic [HEADER_WIDTH-1:0] header;
+      header = '0;
+      if (beat % beats == 0) header = zero_header(size, beat / beats, beat / beats == candidates - 1, tag);
+      res_mem[free_beat + beat] = {header, {RES_WIDTH{1'b0}}};
+    end
+    exp_mem[free_line] = {20'd0, 4'd0, 32'd0, tag};
+    for (int word = 1; word <= tu_words[tu]; word++) exp_mem[free_line + word] = '0;
+    free_beat += tu_beats[tu];
+    free_line += 1 + tu_words[tu];
+    tu_count++;
+    return tu;
+  endfunction
+
   // Tests
 
   // Every TU of the cases against the model, with random gaps on res_ and
@@ -1163,6 +1215,35 @@ module rdo_tb;
       if (span > real'(limit) / LANES)
         fail($sformatf("%s: a candidate holds res_ for %0.2f cycles", name, span));
     end
+    check_idle_registers();
+  endtask
+
+  // Four 8x8 candidates offered to an idle block go to four lanes in turn,
+  // so their TU takes only the three extra candidates' 24 bus cycles longer
+  // than a TU of one. Two candidates in one lane would add at least the 64
+  // cycles of the second one's RDOQ, and the check allows half of that.
+  task automatic test_lane_spread();
+    int alone;
+    int spread;
+    longint alone_cycles;
+    longint spread_cycles;
+
+    res_gap_percent = 0;
+    lvl_stall_percent = 0;
+    alone = make_zero_tu(1, 1);
+    spread = make_zero_tu(1, 4);
+    write_settings(alone);
+    clk_cycles(8);
+    send_tu(alone);
+    wait_drain();
+    send_tu(spread);
+    wait_drain();
+    alone_cycles = tu_done_cycle[alone] - tu_start_cycle[alone];
+    spread_cycles = tu_done_cycle[spread] - tu_start_cycle[spread];
+    $display("an 8x8 TU of one candidate takes %0d cycles, of four %0d", alone_cycles, spread_cycles);
+    if (spread_cycles > alone_cycles + 24 + 32)
+      fail($sformatf("four candidates to an idle block take %0d cycles against %0d for one",
+                     spread_cycles, alone_cycles));
     check_idle_registers();
   endtask
 
@@ -1399,6 +1480,64 @@ module rdo_tb;
     check_idle_registers();
   endtask
 
+  // Framing errors within a TU, after the axi run's case. A candidate
+  // boundary without sop closes the TU with the candidates sent so far. A
+  // beat with sop inside a candidate is dropped, the cut candidate is filled
+  // up and still counts (it cannot beat candidate 0 of a zero TU), and the
+  // block discards beats until the next TU starts.
+  task automatic test_framing();
+    int tu;
+    int cut;
+    logic [HEADER_WIDTH+RES_WIDTH-1:0] beat;
+    logic [31:0] data;
+
+    res_gap_percent = 10;
+    lvl_stall_percent = 20;
+
+    // the last candidate of a case TU without its last flag, then a beat without sop
+    tu = tu_count - 1;
+    write_settings(tu);
+    clk_cycles(8);
+    for (int index = 0; index < tu_beats[tu]; index++) begin
+      beat = res_mem[tu_first_beat[tu] + index];
+      beat[RES_WIDTH + HDR_LAST] = 1'b0;
+      res_offer(beat, tu, index);
+    end
+    beat = {24'h00_7FFF, 128'(random_state)};
+    beat[RES_WIDTH + HDR_SOP] = 1'b0;
+    res_offer(beat, -1, 0);
+    wait_drain();
+    reg_check(REG_ERRORS, 32'h0000_0001);
+    reg_write(REG_ERRORS, 32'h0000_0001);
+
+    // candidate 1 of a zero TU cut after three of its eight beats
+    cut = make_zero_tu(1, 2);
+    write_settings(cut);
+    clk_cycles(8);
+    for (int index = 0; index < 11; index++) begin
+      beat = res_mem[tu_first_beat[cut] + index];
+      if (index >= 8) beat[RES_WIDTH-1:0] = {4{32'(random_below(32'h7FFF_FFFF))}};
+      res_offer(beat, cut, index);
+    end
+    res_offer({zero_header(1, 0, 1'b0, 8'h55), {RES_WIDTH{1'b0}}}, -1, 0);
+    res_offer({24'h00_0000, {RES_WIDTH{1'b1}}}, -1, 0);
+    res_offer({zero_header(1, 2, 1'b1, 8'h56), {RES_WIDTH{1'b0}}}, -1, 0);
+    wait_drain();
+    reg_check(REG_ERRORS, 32'h0000_0001);
+
+    // the next TU is taken whole
+    tu = 0;
+    write_settings(tu);
+    clk_cycles(8);
+    send_tu(tu);
+    wait_drain();
+    reg_read(REG_ERRORS, data);
+    check_equal("ERRORS after a TU following the framing errors", data, 32'h0000_0001);
+    reg_write(REG_ERRORS, 32'h0000_0001);
+    clk_cycles(8);
+    check_idle_registers();
+  endtask
+
   // Event counters and count_clear
   task automatic test_counters(input string name);
     int half;
@@ -1512,6 +1651,46 @@ module rdo_tb;
       tu += 2;
     end
 
+    // Resets while words wait on lvl_. The words are dropped, and lvl_valid
+    // is low from the cycle in which the reset reaches the winner buffer.
+    // Before each reset a TU is streamed with lvl_ready low for one cycle at
+    // word 1 or 2, so the queue behind lvl_ has taken an odd number of words
+    // since the reset before at least once.
+    lvl_stall_percent = 0;
+    for (int round = 0; round < 4 && tu + 1 < tu_count; round++) begin
+      if (settings_differ(tu)) begin
+        write_settings(tu);
+        clk_cycles(8);
+      end
+      fork
+        send_tu(tu);
+        begin
+          to_falling_edge();
+          while (level_tu != tu || level_word != 1 + round % 2) @(negedge clk);
+          lvl_hold = 1'b1;
+          @(negedge clk);
+          lvl_hold = 1'b0;
+        end
+      join
+      wait_drain();
+
+      if (settings_differ(tu + 1)) begin
+        write_settings(tu + 1);
+        clk_cycles(8);
+      end
+      lvl_hold = 1'b1;
+      send_tu(tu + 1);
+      to_falling_edge();
+      while (!lvl_valid) @(negedge clk);
+      clk_cycles(16);
+      pulse_clk_reset(8);
+      clk_cycles(8);
+      lvl_hold = 1'b0;
+      send_burst(tu_burst[tu + 1]);
+      tu += 2;
+    end
+    lvl_stall_percent = 10;
+
     // A reset within a candidate. The rest of the TU is offered once the
     // refresh has landed and must be discarded.
     for (int offset = 1; offset < 16 && tu + 1 < tu_count; offset += 5) begin
@@ -1563,8 +1742,11 @@ module rdo_tb;
     if ($value$plusargs("case=%s", name)) test_cases('{name});
     else begin
       case (test)
-        "sizes": test_cases('{"sizes", "single", "junk"});
-        "ties": test_cases('{"ties", "many"});
+        "sizes": begin
+          test_cases('{"sizes", "single", "junk"});
+          test_lane_spread();
+        end
+        "ties": test_cases('{"ties", "many", "levelties"});
         "groups": test_cases('{"groups", "neighbours"});
         "settings": test_cases('{"cfg", "nordoq", "qpsweep", "extremes"});
         "workload": test_workload("workload8", "cycles_per_8x8", 16 * ((24 + MULTIPLIERS - 1) / MULTIPLIERS));
@@ -1572,7 +1754,10 @@ module rdo_tb;
         "refresh": test_refresh("refresh");
         "aresetn": test_axi_reset("axireset");
         "backpressure": test_backpressure("refresh");
-        "axi": test_axi("single");
+        "axi": begin
+          test_axi("single");
+          test_framing();
+        end
         "counters": test_counters("many");
         "rst_n": test_clk_reset("qpsweep");
         default: fail($sformatf("unknown test %s", test));
