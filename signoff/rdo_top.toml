@@ -1,5 +1,5 @@
 # rdo_top sign-off: the L-shaped top with four placed lanes
-include = "signoff/rdo_top.limits.toml"
+include = ["signoff/rdo_top.limits.toml", "signoff/rdo_top.bumps.toml"]
 design = "designs/rdo_top.json"
 patience = 3
 
