@@ -246,7 +246,7 @@ ci-flow: check-lane $(TOP)/synth.done check-xprop check-cost-path
 	signoff run signoff/rdo_top.toml --early $(TOP)/results/1_2_yosys.v
 
 # CI: the model's own tests, the function checks of both levels (lock, design,
-# testbench and mutants), then the flow's part.
+# testbench, coverage and mutants), then the flow's part.
 SIGNOFF_CI := build/signoff-ci
 
 test-model:
@@ -257,10 +257,10 @@ test-model:
 signoff-function: signoff-lane-function signoff-top-function
 
 signoff-lane-function:
-	signoff run signoff/rdo_lane.toml -j 3 --only lock,design,bench,mutants --out $(SIGNOFF_CI)/rdo_lane
+	signoff run signoff/rdo_lane.toml -j 3 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/rdo_lane
 
 signoff-top-function:
-	signoff run signoff/rdo_top.toml -j 3 --only lock,design,bench,mutants --out $(SIGNOFF_CI)/rdo_top
+	signoff run signoff/rdo_top.toml -j 3 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/rdo_top
 
 ci: test-model
 	mkdir -p $(SIGNOFF_CI)
