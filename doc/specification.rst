@@ -454,12 +454,11 @@ tree, whose sinks are the lanes (with the insertion delay that their views
 give) and the clock gates, by a chain of delay buffers at the register root.
 It builds ``aclk`` as a separate tree. The two clocks are synchronous and meet
 in the register file, and the top's registers meet the lanes' registers at
-every lane port, so the flow then moves the register root's chain and a chain
-ahead of ``aclk``'s root by whole buffers until the mean arrivals at SS agree
-within one buffer (about 17 ps). In top run 4 the tree builder left the
-lanes' registers at 770 ps, the top's ``clk`` registers at 845 ps and its
-``aclk`` registers at 200 ps. Taking 8 of 37 buffers out of the register root
-and putting 39 ahead of ``aclk`` brought them to 770, 776 and 781 ps.
+every lane port, so the flow then delays each lane's ``clk`` pin and
+``aclk``'s root by whole buffers (about 17 ps each at SS) until the mean
+arrivals at SS agree within one buffer. The top's own gated and ungated
+registers keep the balance that the tree builder gave them, since moving the
+register root alone would shift the ungated registers against the gated ones.
 
 Every register is a scan flop, and clock gates are ICG cells inserted in
 synthesis on enable groups with their test enable on ``scan_en``.

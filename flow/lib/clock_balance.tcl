@@ -1,12 +1,14 @@
-# Top clock balance: top registers with the lanes' registers, aclk with clk
+# Top clock balance: lanes' registers with the top's, aclk with clk
 #
-# The tree builder balances the register tree against the macro tree, whose
+# The tree builder balances the register tree against its macro tree, whose
 # sinks are the lanes and the clock gates, with a chain of delay buffers at
-# the register root. On the top that left the top's registers about 190 ps
-# after the lanes' own registers, and aclk, a separate tree, 630 ps before
-# clk. Both trees are synchronous and meet at the lane ports and in the
-# register file, so the flow moves each root by whole buffers to the
-# measured means at the slow corner.
+# the register root. It counts a lane's insertion delay as the view's
+# largest, which left the lanes' registers on average 75 ps ahead of the
+# top's, and it builds aclk as a separate tree, 580 ps ahead of clk. Both
+# clocks are synchronous and meet at the lane ports and in the register
+# file. The flow delays each lane's clock pin and aclk's root by whole
+# buffers until the means at the slow corner agree. The top's own gated and
+# ungated registers keep the balance that the tree builder gave them.
 
 proc balance_seconds {pin clock} {
   sta::worst_slack_cmd max
@@ -27,55 +29,31 @@ proc balance_insertion {lib} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0 * 1e-12}]
 }
 
-# The chain of delay buffers that the tree builder put ahead of a root buffer
-proc balance_chain {root} {
+# Put count buffers ahead of one clock pin, beside the buffer that drives it
+proc balance_delay_pin {iterm master count name} {
   set block [ord::get_db_block]
-  set chain {}
-  set inst [$block findInst $root]
-  while {1} {
-    set input ""
-    foreach term [$inst getITerms] {
-      if {[$term isInputSignal] && [$term getNet] ne "NULL"} { set input [$term getNet] }
+  set net [$iterm getNet]
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver [$term getInst] }
+  }
+  if {$driver eq ""} { error "clock: [$net getName] has no driving cell" }
+  lassign [$driver getLocation] x y
+  set previous $net
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    set output [odb::dbNet_create $block ${name}_net_$index]
+    $output setSigType CLOCK
+    foreach term [$buffer getITerms] {
+      if {[$term isInputSignal]} { $term connect $previous }
+      if {[$term isOutputSignal]} { $term connect $output }
     }
-    set driver ""
-    foreach term [$input getITerms] {
-      if {[$term isOutputSignal]} { set driver [$term getInst] }
-    }
-    if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} break
-    set chain [linsert $chain 0 $driver]
-    set inst $driver
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set previous $output
   }
-  return $chain
-}
-
-# Take the last count buffers of a chain out
-proc balance_shorten {chain count} {
-  set keep [lrange $chain 0 end-$count]
-  set drop [lrange $chain end-[expr {$count - 1}] end]
-  set first [lindex $drop 0]
-  set last [lindex $drop end]
-  set input ""
-  foreach term [$first getITerms] {
-    if {[$term isInputSignal] && [$term getNet] ne "NULL"} { set input [$term getNet] }
-  }
-  set output ""
-  foreach term [$last getITerms] {
-    if {[$term isOutputSignal]} { set output [$term getNet] }
-  }
-  foreach term [$output getITerms] {
-    if {[$term getInst] ne $last} {
-      $term disconnect
-      $term connect $input
-    }
-  }
-  foreach inst $drop {
-    set net ""
-    foreach term [$inst getITerms] {
-      if {[$term isOutputSignal]} { set net [$term getNet] }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-  }
+  $iterm disconnect
+  $iterm connect $previous
 }
 
 # Put count buffers between a clock port and everything it drove
@@ -111,24 +89,26 @@ source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Top registers against the lanes' registers. A buffer moves only the
-# ungated registers, so the means are measured again after each change.
+# Lanes' registers against the top's, lane by lane
 set insertion [balance_insertion $::env(LANE_VIEWS)/rdo_lane_slow.lib]
 set step 17.5e-12
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 for {set round 0} {$round < 4} {incr round} {
-  set lanes {}
-  foreach cell [get_cells -filter "ref_name == rdo_lane" *] {
-    set pin [get_pins [get_full_name $cell]/clk]
-    lappend lanes [expr {[balance_seconds $pin clk] + $insertion}]
-  }
-  set lane_mean [expr {[tcl::mathop::+ {*}$lanes] / [llength $lanes]}]
   set top_mean [dict get [lindex [::clock_arrival::measure clk] 2] slow]
-  set chain [balance_chain clkbuf_regs_0_clk]
-  set remove [expr {min(int(round(($top_mean - $lane_mean) / $step)), [llength $chain])}]
-  puts [format "clock: lanes' registers at %.1f ps, top's at %.1f ps, %d of %d delay buffers taken out" \
-    [expr {$lane_mean * 1e12}] [expr {$top_mean * 1e12}] [expr {max($remove, 0)}] [llength $chain]]
-  if {$remove <= 0} break
-  balance_shorten $chain $remove
+  set added 0
+  foreach cell [get_cells -filter "ref_name == rdo_lane" *] {
+    set name [get_full_name $cell]
+    set lane [expr {[balance_seconds [get_pins $name/clk] clk] + $insertion}]
+    set add [expr {int(round(($top_mean - $lane) / $step))}]
+    puts [format "clock: %s registers at %.1f ps, top's at %.1f ps, %d delay buffers added" \
+      $name [expr {$lane * 1e12}] [expr {$top_mean * 1e12}] [expr {max($add, 0)}]]
+    if {$add > 0} {
+      set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
+      balance_delay_pin $iterm $buffer_master $add clkdelay_${name}_$round
+      incr added
+    }
+  }
+  if {!$added} break
   estimate_parasitics -placement
 }
 
@@ -140,7 +120,7 @@ for {set round 0} {$round < 4} {incr round} {
   puts [format "clock: clk registers at %.1f ps, aclk registers at %.1f ps, %d delay buffers added to aclk" \
     [expr {$clk_mean * 1e12}] [expr {$aclk_mean * 1e12}] [expr {max($add, 0)}]]
   if {$add <= 0} break
-  balance_lengthen aclk [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $add $round
+  balance_lengthen aclk $buffer_master $add $round
   estimate_parasitics -placement
 }
 global_connect
