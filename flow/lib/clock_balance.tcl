@@ -29,6 +29,14 @@ proc balance_insertion {lib} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0 * 1e-12}]
 }
 
+# Buffers to add for a gap. A buffer that drives a long wire is slower than
+# the step, so each round closes about two thirds of the gap, and the last
+# rounds one buffer at a time, to avoid going past the mean.
+proc balance_count {gap step} {
+  if {$gap < $step / 2} { return 0 }
+  return [expr {max(1, int(0.65 * $gap / $step))}]
+}
+
 # Put count buffers ahead of one clock pin, beside the buffer that drives it
 proc balance_delay_pin {iterm master count name} {
   set block [ord::get_db_block]
@@ -93,13 +101,13 @@ estimate_parasitics -placement
 set insertion [balance_insertion $::env(LANE_VIEWS)/rdo_lane_slow.lib]
 set step 17.5e-12
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set top_mean [dict get [lindex [::clock_arrival::measure clk] 2] slow]
   set added 0
   foreach cell [get_cells -filter "ref_name == rdo_lane" *] {
     set name [get_full_name $cell]
     set lane [expr {[balance_seconds [get_pins $name/clk] clk] + $insertion}]
-    set add [expr {int(round(($top_mean - $lane) / $step))}]
+    set add [balance_count [expr {$top_mean - $lane}] $step]
     puts [format "clock: %s registers at %.1f ps, top's at %.1f ps, %d delay buffers added" \
       $name [expr {$lane * 1e12}] [expr {$top_mean * 1e12}] [expr {max($add, 0)}]]
     if {$add > 0} {
@@ -113,10 +121,10 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # aclk against clk
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set clk_mean [dict get [lindex [::clock_arrival::measure clk] 2] slow]
   set aclk_mean [dict get [lindex [::clock_arrival::measure aclk] 2] slow]
-  set add [expr {int(round(($clk_mean - $aclk_mean) / $step))}]
+  set add [balance_count [expr {$clk_mean - $aclk_mean}] $step]
   puts [format "clock: clk registers at %.1f ps, aclk registers at %.1f ps, %d delay buffers added to aclk" \
     [expr {$clk_mean * 1e12}] [expr {$aclk_mean * 1e12}] [expr {max($add, 0)}]]
   if {$add <= 0} break
