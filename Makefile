@@ -191,7 +191,7 @@ $(TOP)/place.done: $(TOP)/global_place.done
 	  $(TOP)/results/3_place.odb | tee $(TOP)/reports/cells_place.txt
 	touch $@
 
-TOP_CTS_HASH = $(TOP_PLACE_HASH)$(call file_hash,flow/lib/clock.tcl flow/lib/clock_pre.tcl flow/lib/clock_balance.tcl flow/rdo_top/clock.tcl flow/rdo_top/flow_tree.sdc)$(call config_part,flow/rdo_top/config.mk,clock tree)
+TOP_CTS_HASH = $(TOP_PLACE_HASH)$(call file_hash,flow/lib/clock.tcl flow/lib/clock_pre.tcl flow/lib/clock_balance.tcl flow/rdo_top/clock_pre.tcl flow/rdo_top/clock.tcl flow/rdo_top/flow_tree.sdc)$(call config_part,flow/rdo_top/config.mk,clock tree)
 TOP_ROUTE_HASH = $(TOP_CTS_HASH)$(call file_hash,flow/lib/route_repair.tcl)$(call config_part,flow/rdo_top/config.mk,routing)
 TOP_FINISH_HASH = $(TOP_ROUTE_HASH)$(call config_part,flow/rdo_top/config.mk,finishing)
 

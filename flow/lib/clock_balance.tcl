@@ -1,14 +1,17 @@
-# Top clock balance: lanes' registers with the top's, aclk with clk
+# Top clock structure after the tree: lane drivers, then the top's roots
+# delayed to the lanes' registers
 #
-# The tree builder balances the register tree against its macro tree, whose
-# sinks are the lanes and the clock gates, with a chain of delay buffers at
-# the register root. It counts a lane's insertion delay as the view's
-# largest, which left the lanes' registers on average 75 ps ahead of the
-# top's, and it builds aclk as a separate tree, 580 ps ahead of clk. Both
-# clocks are synchronous and meet at the lane ports and in the register
-# file. The flow delays each lane's clock pin and aclk's root by whole
-# buffers until the means at the slow corner agree. The top's own gated and
-# ungated registers keep the balance that the tree builder gave them.
+# A lane's registers sit about 480 ps behind its clk pin at SS. Left on the
+# tree, the lanes and the clock gates form the tree builder's macro tree,
+# and the register tree is delayed to the lanes' largest insertion, which
+# leaves the gated registers about 450 ps ahead of the ungated ones. The
+# lanes are therefore taken off before the tree is built. After it, each
+# lane's clk pin gets a buffer of its own on the clock port's net, as early
+# as the floorplan allows, and the roots of the top's clk and aclk trees are
+# delayed by whole buffers until, at the slow corner, the mean arrivals of
+# the top's clk registers, its aclk registers and each lane's registers
+# agree within one buffer. A lane that is still early gets buffers ahead of
+# its own pin.
 
 proc balance_seconds {pin clock} {
   sta::worst_slack_cmd max
@@ -65,7 +68,7 @@ proc balance_delay_pin {iterm master count name} {
 }
 
 # Put count buffers between a clock port and everything it drove
-proc balance_lengthen {port master count round} {
+proc balance_lengthen {port master count round {skip {}}} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
@@ -85,9 +88,47 @@ proc balance_lengthen {port master count round} {
     set previous $output
   }
   foreach term $loads {
+    if {[[$term getInst] getName] in $skip} continue
     $term disconnect
     $term connect $previous
   }
+}
+
+# A buffer for each lane's clk pin on the clock port's net, at the point of
+# the rows nearest the pin
+proc balance_lane_drivers {port master pins} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set drivers {}
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e18
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set rx [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+      set ry [$box yMin]
+      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+      if {$distance < $best_distance} {
+        set best [list $rx $ry]
+        set best_distance $distance
+      }
+    }
+    set name [[$iterm getInst] getName]
+    set buffer [odb::dbInst_create $block $master clkbuf_$name]
+    set output [odb::dbNet_create $block clknet_$name]
+    $output setSigType CLOCK
+    foreach term [$buffer getITerms] {
+      if {[$term isInputSignal]} { $term connect $net }
+      if {[$term isOutputSignal]} { $term connect $output }
+    }
+    $iterm connect $output
+    $buffer setLocation {*}$best
+    $buffer setPlacementStatus PLACED
+    lappend drivers clkbuf_$name
+    puts [format "clock: %s driven from %s by a buffer %.1f um from its pin" $name $port [expr {$best_distance / 1000.0}]]
+  }
+  return $drivers
 }
 
 # The mean arrivals are measured as the port budgets count them. The clocks
@@ -97,21 +138,35 @@ source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Lanes' registers against the top's, lane by lane
-set insertion [balance_insertion $::env(LANE_VIEWS)/rdo_lane_slow.lib]
 set step 17.5e-12
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-for {set round 0} {$round < 6} {incr round} {
+set drivers [balance_lane_drivers clk $buffer_master $::detached_lane_clocks]
+estimate_parasitics -placement
+
+# top's clk registers and each lane's registers to the latest of them
+set insertion [balance_insertion $::env(LANE_VIEWS)/rdo_lane_slow.lib]
+for {set round 0} {$round < 8} {incr round} {
   set top_mean [dict get [lindex [::clock_arrival::measure clk] 2] slow]
+  set lanes {}
+  foreach iterm $::detached_lane_clocks {
+    set name [[$iterm getInst] getName]
+    dict set lanes $name [expr {[balance_seconds [get_pins $name/clk] clk] + $insertion}]
+  }
+  set target [tcl::mathfunc::max $top_mean {*}[dict values $lanes]]
   set added 0
-  foreach cell [get_cells -filter "ref_name == rdo_lane" *] {
-    set name [get_full_name $cell]
-    set lane [expr {[balance_seconds [get_pins $name/clk] clk] + $insertion}]
-    set add [balance_count [expr {$top_mean - $lane}] $step]
-    puts [format "clock: %s registers at %.1f ps, top's at %.1f ps, %d delay buffers added" \
-      $name [expr {$lane * 1e12}] [expr {$top_mean * 1e12}] [expr {max($add, 0)}]]
+  set add [balance_count [expr {$target - $top_mean}] $step]
+  puts [format "clock: clk registers at %.1f ps, target %.1f ps, %d delay buffers added to their root" \
+    [expr {$top_mean * 1e12}] [expr {$target * 1e12}] $add]
+  if {$add > 0} {
+    balance_lengthen clk $buffer_master $add $round $drivers
+    incr added
+  }
+  foreach iterm $::detached_lane_clocks {
+    set name [[$iterm getInst] getName]
+    set lane [dict get $lanes $name]
+    set add [balance_count [expr {$target - $lane}] $step]
+    puts [format "clock: %s registers at %.1f ps, %d delay buffers added" $name [expr {$lane * 1e12}] $add]
     if {$add > 0} {
-      set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
       balance_delay_pin $iterm $buffer_master $add clkdelay_${name}_$round
       incr added
     }

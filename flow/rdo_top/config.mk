@@ -62,12 +62,11 @@ export POST_DETAIL_PLACE_TCL = flow/lib/supplies.tcl
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 
 # clock tree
-# The winner macros leave the tree builder and join the register tree
-# after it, as in the lane. The lanes stay on the tree, which reaches each
-# lane's clock pin early by the insertion delay that its view gives. The
-# register root and aclk's root are then moved by whole buffers so that the
-# top's registers meet the lanes' and aclk meets clk.
-export PRE_CTS_TCL = flow/lib/clock_pre.tcl
+# The winner macros and the lanes leave the tree builder. The macros join
+# the register tree after it, as in the lane. Each lane gets a driver of its
+# own on the clock port's net, and the roots of the top's trees are delayed
+# to the lanes' registers (flow/lib/clock_balance.tcl).
+export PRE_CTS_TCL = flow/rdo_top/clock_pre.tcl
 export POST_CTS_TCL = flow/rdo_top/clock.tcl
 export FLOW_SDC = flow/rdo_top/flow_tree.sdc
 export SKIP_REPORT_METRICS = 1
