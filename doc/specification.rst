@@ -399,7 +399,7 @@ lvl_                      notch, vertical inner edge
 rt_                       notch, horizontal inner edge near the corner
 s_axi_                    south, below the lane 0 / lane 1 channel
 clk, aclk, rst_n, aresetn notch inner corner
-scan_                     south
+scan_                     north, above T
 ========================  =============================================
 
 Inside a lane the macros stand in two columns, one macro wide, with their pins

@@ -85,25 +85,11 @@ set channel_middle [expr { $lane_width + $channel_x / 2 }]
 set axi_start [expr { $channel_middle - [llength $axi] * 0.064 }]
 lappend rest {*}[fp_pins_along $axi M7 south $die_ly $axi_start $die_ux]
 
-# Scan ports east of them, but lane 2's chains (10 to 13) at the foot of
-# the lane 1 / lane 2 channel, below that lane's port window. From beside
-# the AXI pins they would run round through the top region, since nothing
-# can be buffered over a lane.
-set far_scan {}
-foreach chain {10 11 12 13} {
-  lappend far_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set near_scan {}
-foreach pin [fp_ports_in_order {scan_en scan_in scan_out}] {
-  if { $pin ni $far_scan } {
-    lappend near_scan $pin
-  }
-}
-set scan_start [expr { $axi_start + [llength $axi] * 0.128 + 1.0 }]
-lappend rest {*}[fp_pins_along $near_scan M7 south $die_ly $scan_start $die_ux]
-set far_channel_middle [expr { 2 * $lane_width + 1.5 * $channel_x }]
-set far_start [expr { $far_channel_middle - [llength $far_scan] * 0.064 }]
-lappend rest {*}[fp_pins_along $far_scan M7 south $die_ly $far_start $die_ux]
+# Scan ports on the north edge above T. Each port needs a buffer, and T
+# holds the only rows, so pins under a channel would be buffered round
+# through T, and a lane's scan output would cross the block twice.
+lappend rest {*}[fp_pins_along [fp_ports_in_order {scan_en scan_in scan_out}] M7 north $die_uy \
+  [expr { $lane_width + 2.0 }] [expr { $notch_x - 2.0 }]]
 
 if { [llength $rest] > 0 } {
   utl::error FLW 931 "[llength $rest] pins did not fit: [lrange $rest 0 5]"
