@@ -66,7 +66,8 @@ refresh is waiting or being written (see below).
 Between two candidates of a TU, the next beat starts the next candidate
 whatever its ``cand`` field. A beat with ``sop`` set inside a candidate is
 discarded and sets ``ERRORS.res_framing``. The cut candidate is completed with
-filler beats so that no lane waits, its cost still counts, and the TU is
+filler beats so that no lane waits, its cost still counts (and it counts in
+``CAND_COUNT``), and the TU is
 closed with the candidates started so far. Dispatch then discards beats until
 one with ``sop`` set and ``cand`` equal to 0. At a TU boundary, a beat that is
 not ``sop`` with ``cand`` equal to 0 is discarded and sets
@@ -119,7 +120,9 @@ SLVERR, and an address outside the map gets DECERR with read data 0. ``wstrb``
 selects the bytes written. A misaligned address gets SLVERR even when it is
 also outside the map, and SLVERR and DECERR reads return 0. A write to a
 read-only register is answered OKAY and changes nothing. Every ready and valid
-of the slave is low while the slave is in reset (see Resets).
+of the slave is low while the slave is in reset (see Resets). ``bresp``, ``rresp``
+and ``rdata`` are defined only while their valid is high, and ``bresp`` is
+unknown after reset until the first write response.
 
 =======  =============  ======  ===========  ================================================
 offset   name           access  reset        contents
@@ -196,3 +199,9 @@ hold the top's own registers on ``clk`` and ``aclk``, and chains 2 to 17 are
 the four lanes' chains in order (lane 0 chains 0 to 3 first). Every chain
 holds registers of one clock only. The scan chain outputs are low in the RTL
 and are connected when chains are stitched after placement.
+
+Each scan flop shifts from its inverted output, so a chain inverts the data
+once per flop. In shift mode ``scan_out[k]`` gives back ``scan_in[k]`` exactly
+the chain's length later, in cycles of its clock, inverted when that length
+is odd. The lengths follow the placement and are reported by
+``scripts/scan_shift.py`` for each layout.
