@@ -17,6 +17,12 @@ lane-place-1      detailed placement     3bf0c90  -639.8      -620.7    n/r     
 place-2 (lane)    detailed placement     3f27ed4  -610.7      -402.6    n/r     n/r       n/r    16,689 um2 cells, 267.8 x 142.6 um
 place-2 (top)     detailed placement     3f27ed4  -471.1      -29.0     n/r     n/r       n/r    824.3 x 295.9 um L, 4 lanes
 lane-place-3      detailed placement     44c75a9  -7.2        -0.007    n/r     n/r       n/r    16,678 um2 cells, 267.8 x 142.6 um
+top-place-3       detailed placement     0cec87a  -67.1       -0.153    n/r     n/r       n/r    15,194 cells, lane views of run 2
+lane-route-4      global route           be75f4f  -3.1        n/r       -4.1    0         n/r    142,861 cells, 15,487 hold buffers
+top-clock-4       clock tree             a671a03  -241.4      -0.30     +10.0   n/r       n/r    attempt d, lane views after the tree
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
-n/a: not applicable to the stage; n/r: not run yet.
+n/a: not applicable to the stage; n/r: not run yet. From lane-route-4 on the
+figures are with propagated clocks, from the stage's own log (setup and hold
+at SS and FF, the flow's margins of 5 and 10 ps included). Records without a
+row: own-checks, flat-timing-dev and coverage-1 (checks and their trials).
