@@ -449,16 +449,24 @@ beside its pins, driven from the net above the leaf that clocks its nearest
 flop, so that it is clocked with that leaf and no leaf net is stretched to
 reach it.
 
-At the top the tree builder balances the register tree against its macro
-tree, whose sinks are the lanes (with the insertion delay that their views
-give) and the clock gates, by a chain of delay buffers at the register root.
-It builds ``aclk`` as a separate tree. The two clocks are synchronous and meet
-in the register file, and the top's registers meet the lanes' registers at
-every lane port, so the flow then delays each lane's ``clk`` pin and
-``aclk``'s root by whole buffers (about 17 ps each at SS) until the mean
-arrivals at SS agree within one buffer. The top's own gated and ungated
-registers keep the balance that the tree builder gave them, since moving the
-register root alone would shift the ungated registers against the gated ones.
+At the top, a lane's registers sit about 480 ps behind its ``clk`` pin at SS.
+Left among the tree builder's sinks, the lanes and the top's clock gates
+form its macro tree, and it delays the register tree to the lanes' largest
+insertion, which leaves the gated registers hundreds of ps ahead of the
+ungated ones on the same scan chains. The lanes therefore leave the net
+before the tree is built, as the SRAMs do. After it, each lane's ``clk`` pin
+gets a buffer of its own on the clock port's net, at the point of T's rows
+nearest the pin, and the roots of the top's ``clk`` and ``aclk`` trees are
+delayed by whole buffers (about 17 ps each at SS) until the mean arrivals of
+the top's ``clk`` registers, its ``aclk`` registers and each lane's registers
+agree within one buffer (``flow/lib/clock_balance.tcl``). A lane that is
+still early gets buffers ahead of its own pin. In top run 4 (attempt e) the
+top's ``clk`` registers came out of the tree builder at 376 ps and its
+``aclk`` registers at 200 ps, against 721 to 766 ps for the lanes' registers.
+After 25 buffers at the ``clk`` root and two at each of lanes 0, 1 and 2,
+the top's ``clk`` registers stood at 728 ps and the lanes' at 726 to 732 ps.
+The ``aclk`` root took 36 buffers, and its registers stood at 718 ps before
+the last of them.
 
 Every register is a scan flop, and clock gates are ICG cells inserted in
 synthesis on enable groups with their test enable on ``scan_en``.
