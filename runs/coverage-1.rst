@@ -147,3 +147,25 @@ cut candidate removed by hand (``register 0x01c is 0x9, expected 0xa``).
 The mutation run was not repeated after the last changes to ``levelties``
 and the ``rst_n`` run, so the survivors above for 180 and 145 are from
 checks by hand, not from ``signoff``.
+
+Mutation run on the final tests
+-------------------------------
+
+A clean clone of commit 66c60e2 run as CI runs it (``bash .ci/run``, with the
+registered residual port of commit 0cec87a) gave these results:
+
+=====  ==================  =====================  ====================
+level  all mutants         control mutants        coverage
+=====  ==================  =====================  ====================
+top    29 of 30 (96.7%)    20 of 20               PASS, 717 s
+lane   PASS                PASS                   PASS, 871 s
+=====  ==================  =====================  ====================
+
+At the top only ``rdo_event_count.sv:28`` survives (``count[3]`` in the
+saturation compare, which needs 65,528 events on one counter).
+``rdo_quant_decide.sv:180`` is now caught by ``levelties``. The dispatch
+and winner-buffer survivors of the earlier draw are not drawn any more,
+since ``rdo_dispatch.sv`` was rewritten for the registered port, so their
+tests are not proven against them. The lane's survivors are those of
+``runs/mutants-1.rst`` (9, 28, 94 and 106). The whole CI run took 29
+minutes.

@@ -41,7 +41,7 @@ is not signed off.
 | scan | every register a scan flop, every chain shifts | lane 15,497 scan flops in 4 chains; all 4 lane and 18 top chains shift (placed databases) | `scripts/scan_shift.py`, lane run 3, top run 2 |
 | four-state reset | no control output unknown after reset | none (Icarus, 1,484 cycles) | `scripts/xcheck.py` |
 | coverage | 90% of lines and branches | top 99.90% and 99.27%, lane 99.86% and 98.96% | `signoff --only coverage`, 6ea8b08 |
-| mutants | 26 of 30, 14 of 20 in control | lane PASS; top 28 of 30 and 20 of 20 | `signoff --only mutants`, 0cec87a |
+| mutants | 26 of 30, 14 of 20 in control | lane PASS; top 29 of 30 and 20 of 20 | `make ci` from a clean clone, 66c60e2 |
 | routing, GDS, IR drop, DRC, LVS, flat timing | see `doc/specification.rst` | not run to the end | |
 
 ## Status
@@ -74,9 +74,9 @@ Open items, each with its figure in `runs/`:
 - Detailed routing of the lane needs about 40 GB at 8 threads, so the top is
   routed after it. GDS, the final lane views, power, IR drop, flat timing,
   DRC, LVS and the sign-off runs in both modes follow that.
-- Two mutants at the top survive every test so far (`runs/coverage-1.rst`):
-  a round-robin pointer bit in dispatch and the skid write pointer's reset
-  in the winner buffer. A 16-bit event counter's bit needs 65,000 events.
+- One mutant at the top survives (`runs/coverage-1.rst`): a bit of an event
+  counter's saturation compare, which needs 65,528 events on one counter.
+  The lane's four survivors are those of `runs/mutants-1.rst`.
 
 ## Layout of the repository
 
