@@ -17,7 +17,8 @@ c         a, lane pins delayed, aclk delayed     RSZ-0060, hold -119 ps      gat
                                                                              ahead of ungated ones
 d         lanes off the tree, own drivers,       hold met (+10.0 ps with     scan pins under a
           top roots delayed to the lanes         2,426 buffers), setup -331  channel
-e         d with scan pins above T               see runs/README.rst
+e         d with scan pins above T               hold met (+10.0 ps), setup  lane 2 drives its scan
+                                                 -241 ps at scan_out[13]     outputs for 10 fF
 ========  =====================================  ==========================  =========================
 
 In attempt a the tree builder put the four lanes and the top's 38 clock gates
@@ -54,6 +55,21 @@ Hold then closed with 2,426 buffers. The 11 setup endpoints left were the
 scan ports of lane 2: every port gets a buffer, T holds the only rows, so
 pins under the lane 1 / lane 2 channel were buffered round through T and
 lane 2's ``scan_out`` crossed the block twice. Attempt e puts the scan pins on
-the north edge above T. The flow SDC's multicycle from ``scan_en`` to the
+the north edge above T. That left 5 endpoints, all scan outputs of lane 2,
+whose own port buffer now drives 36 fF of top wire instead of the 10 fF
+that the lane's constraints give it:
+
+.. code-block:: text
+
+   Startpoint: u_lane2 (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: scan_out[13] (output port clocked by clk)
+        36.3  219.1 1025.9 1303.0 ^ u_lane2/scan_out[3] (rdo_lane)
+        34.7   39.1  146.9 1449.9 ^ place6104/Y (BUFx12f_ASAP7_75t_SL)
+                              -221.9   slack (VIOLATED)
+
+The lane's output ports must be sized for the top's wires, which reach about
+40 fF for the far lane. That is a change to the lane's flow constraints (its
+sign-off load stays the specification's 10 fF), and it needs the lane run
+again from synthesis. The flow SDC's multicycle from ``scan_en`` to the
 ``aclk`` registers was also counted in clk cycles for hold until ``-end`` was
 added, which gave a 1.4 ns hold check on every ``aclk`` scan flop's SE.

@@ -32,7 +32,7 @@ is not signed off.
 | lane cells | about 26,000, ceiling 52,000 | 127,053 at synthesis, 142,861 after global route (missed) | lane runs 3 and 4 |
 | top cells of its own | about 12,000, ceiling 24,000 | 14,359 at synthesis, 15,194 placed | top run 3, 0cec87a |
 | placed setup at SS, 909 ps | WNS no worse than -45 ps | lane -7.2 ps; top -67.1 ps on three lane 2 scan ports (missed) | lane run 3, 44c75a9; top run 3, 0cec87a |
-| setup and hold after the tree (flow) | met, 5% OCV, 27 and 8 ps uncertainty | lane -3.1 and -4.1 ps at global route; top hold met, setup -241 ps on lane 2 scan outputs | lane run 4, be75f4f; top run 4, a671a03 |
+| setup and hold after the tree (flow) | met, 5% OCV, 27 and 8 ps uncertainty | lane -3.1 and -4.1 ps at global route; top hold met, setup -241 ps on lane 2 scan outputs | lane run 4, be75f4f; top run 4, 6be396c |
 | lane clock tree | port registers within 30 ps of the mean, slew 60 ps at TT | -15.8 to +29.7 ps at SS, insertion 301 ps, slew 30.0 ps at TT | lane run 4, `scripts/clock_tree.tcl` |
 | cost path | within 5 cycles | 3 register stages and a 2-cycle grant wait: 5 | `scripts/cost_path.py`, 0cec87a |
 | lane utilization | 53% | 51.7% at global placement (band 53 +- 1.5) | lane run 3, 44c75a9 |
@@ -67,10 +67,10 @@ Open items, each with its figure in `runs/`:
   therefore 268 um wide, not 90 um, the top 824 um, and the top's
   lane-to-top wires exceed the 250 um behind the lane port budgets.
 - The scan outputs of lane 2 miss their 300 ps budget at the top by 241 ps
-  (`runs/top-clock-4.rst`): the lane drives its ports for a 10 fF load, and
-  lane 2's ports face a channel without rows, so its outputs drive 300 um of
-  wire to the first buffer. The lane's output load needs to follow the top's
-  floorplan.
+  (`runs/top-clock-4.rst`): the lane sizes its port buffers for the
+  specification's 10 fF, and lane 2's ports face a channel without rows, so
+  they drive about 36 fF of wire to the top's first buffer. The lane's flow
+  constraints need to size its outputs for the top's wires.
 - Detailed routing of the lane needs about 40 GB at 8 threads, so the top is
   routed after it. GDS, the final lane views, power, IR drop, flat timing,
   DRC, LVS and the sign-off runs in both modes follow that.
