@@ -35,7 +35,7 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=flow/rdo_top/config.mk TOP_RTL="$(TOP_RTL)" LAN
 .PHONY: cts-lane global-route-lane route-lane finish-lane cts-top global-route-top route-top finish-top
 .PHONY: all ci test-model signoff-function signoff-lane-function signoff-top-function synth-lane floorplan-lane global-place-lane place-lane views-lane check-lane \
   synth-top floorplan-top global-place-top place-top check-top ci-flow clean FORCE
-all: place-top
+all: finish-top
 
 # Stages rerun when the content of their inputs changes, not their dates.
 # Each stage keeps a hash of its inputs, the previous stage's hash among
@@ -334,6 +334,17 @@ flat-timing: $(LANE)/finish.done $(TOP)/finish.done
 	    $(STA) -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(FLAT)/$${mode}_$${corner}.txt 2>&1 || status=1; \
 	  grep -E '^(func|shift) |^FAIL|^FLAT TIMING' $(FLAT)/$${mode}_$${corner}.txt; \
 	done; done; exit $$status
+
+# The whole build and sign-off: both levels to GDS with the lane's final
+# views, the sign-off runs, lane first, and the project's own checks of the
+# layout. Every step runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff: finish-lane views-lane finish-top
+	status=0; \
+	signoff run signoff/rdo_lane.toml || status=1; \
+	signoff run signoff/rdo_top.toml || status=1; \
+	$(MAKE) -k check-own clock-tree-lane clock-tree-top flat-timing || status=1; \
+	exit $$status
 
 # Bump feed points of the top's grid, committed in signoff/rdo_top.bumps.toml
 bumps-top: $(TOP)/floorplan.done
