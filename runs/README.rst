@@ -18,7 +18,7 @@ place-2 (lane)    detailed placement     3f27ed4  -610.7      -402.6    n/r     
 place-2 (top)     detailed placement     3f27ed4  -471.1      -29.0     n/r     n/r       n/r    824.3 x 295.9 um L, 4 lanes
 lane-place-3      detailed placement     44c75a9  -7.2        -0.007    n/r     n/r       n/r    16,678 um2 cells, 267.8 x 142.6 um
 top-place-3       detailed placement     0cec87a  -67.1       -0.153    n/r     n/r       n/r    15,194 cells, lane views of run 2
-lane-route-4      global route           be75f4f  -3.1        n/r       -4.1    0         n/r    142,861 cells, 15,487 hold buffers
+lane-route-4      global route           be75f4f  -3.1        n/r       -4.1    0         n/r    142,861 cells; detailed route not finished
 top-clock-4       clock tree             6be396c  -241.4      -0.30     +10.0   n/r       n/r    attempt e, lane views after the tree
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 

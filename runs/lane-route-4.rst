@@ -64,6 +64,18 @@ the lane's inputs, whose budget starts at 0 ps after the mean arrival. Their
 number (15,487, about 11% of the lane's cells) is a cost of the 10 ps margin
 and of the tree's 70 ps spread.
 
-Detailed routing needs about 37 to 41 GB at 8 threads: the first iteration
-ended with 47,182 violations after 40 minutes. While it runs, nothing else
-of size fits in the machine's 48 GB, so the top's routing waits for it.
+Detailed routing did not finish. At 8 threads it needs 37 to 42 GB: the
+first iteration ended with 47,182 violations after 40 minutes, and the
+second had reached 30% (47,632 violations, 41.6 GB) after 16 more when it
+was stopped to give the CI run memory. A restart at 4 threads was stopped
+too, since it would not have ended in the session. A third start at 8
+threads was killed by the kernel's out-of-memory handler at 70% of its first
+iteration (36.7 GB resident), when a sign-off run started beside it:
+
+.. code-block:: text
+
+   Out of memory: Killed process 26533 (openroad.bin) total-vm:37442204kB, anon-rss:36738988kB
+
+The global route database (``5_1_grt.odb``) stands, so the next run starts
+from detailed routing, alone on the machine. The lane's size, five times the
+plan, is what makes its routing this heavy.

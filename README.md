@@ -20,10 +20,11 @@ that cover them). Runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures are from the runs named, on the commits given. The lane has been
-taken through its clock tree and global routing and the top through its clock
-tree; no level has been through detailed routing and sign-off, so the block
-is not signed off.
+Figures are from the runs named, on the commits given (up to commit
+6be396c for the layout, 66c60e2 for CI). The lane has been taken through its
+clock tree and global routing and the top through its clock tree; no level
+has been through detailed routing and sign-off, so the block is not signed
+off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -71,9 +72,12 @@ Open items, each with its figure in `runs/`:
   specification's 10 fF, and lane 2's ports face a channel without rows, so
   they drive about 36 fF of wire to the top's first buffer. The lane's flow
   constraints need to size its outputs for the top's wires.
-- Detailed routing of the lane needs about 40 GB at 8 threads, so the top is
-  routed after it. GDS, the final lane views, power, IR drop, flat timing,
-  DRC, LVS and the sign-off runs in both modes follow that.
+- Detailed routing of the lane has not finished (`runs/lane-route-4.rst`):
+  it needs about 40 GB at 8 threads and must run alone on the machine, and
+  the three starts of this run were stopped or ran out of memory. The top's
+  global routing with the lane views after the tree was still running. GDS,
+  the final lane views, power, IR drop, flat timing, DRC, LVS and the
+  sign-off runs in both modes follow that.
 - One mutant at the top survives (`runs/coverage-1.rst`): a bit of an event
   counter's saturation compare, which needs 65,528 events on one counter.
   The lane's four survivors are those of `runs/mutants-1.rst`.
