@@ -32,7 +32,7 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=flow/rdo_top/config.mk TOP_RTL="$(TOP_RTL)" LAN
   WORK_HOME=$(TOP) RESULTS_DIR=$(TOP)/results LOG_DIR=$(TOP)/logs \
   REPORTS_DIR=$(TOP)/reports OBJECTS_DIR=$(TOP)/objects
 
-.PHONY: cts-lane global-route-lane route-lane finish-lane cts-top global-route-top route-top finish-top
+.PHONY: cts-lane global-route-lane route-lane eco-lane finish-lane cts-top global-route-top route-top eco-top finish-top
 .PHONY: all ci test-model signoff-function signoff-lane-function signoff-top-function synth-lane floorplan-lane global-place-lane place-lane views-lane check-lane \
   synth-top floorplan-top global-place-top place-top check-top ci-flow clean FORCE
 all: finish-top
@@ -43,7 +43,7 @@ all: finish-top
 file_hash = $(shell cat $(1) /dev/null | sha1sum | cut -c1-16)
 text_hash = $(shell echo '$(1)' | sha1sum | cut -c1-16)
 # the part of a config.mk before its first stage heading, and one stage
-config_part = $(shell awk 'BEGIN { keep = 1 } /^\# (synthesis|floorplan|placement|clock tree|routing|finishing)$$/ { keep = ($$0 == "\# $(2)") } keep' $(1) | sha1sum | cut -c1-16)
+config_part = $(shell awk -v want='$(2)' 'BEGIN { keep = 1; mark = sprintf("%c ", 35) } substr($$0, 1, 2) == mark && substr($$0, 3) ~ /^(synthesis|floorplan|placement|clock tree|routing|eco|finishing)$$/ { keep = (substr($$0, 3) == want) } keep' $(1) | sha1sum | cut -c1-16)
 
 define stamp
 	@mkdir -p $(dir $(1))
@@ -113,12 +113,15 @@ LANE_cts_HASH = $(LANE_CTS_HASH)
 LANE_finish_HASH = $(LANE_FINISH_HASH)
 LANE_CTS_HASH = $(LANE_PLACE_HASH)$(call file_hash,flow/lib/clock.tcl flow/lib/clock_pre.tcl flow/lib/clock_post.tcl flow/rdo_lane/flow_tree.sdc)$(call config_part,flow/rdo_lane/config.mk,clock tree)
 LANE_ROUTE_HASH = $(LANE_CTS_HASH)$(call file_hash,flow/lib/route_repair.tcl)$(call config_part,flow/rdo_lane/config.mk,routing)
-LANE_FINISH_HASH = $(LANE_ROUTE_HASH)$(call config_part,flow/rdo_lane/config.mk,finishing)
+LANE_ECO_HASH = $(LANE_ROUTE_HASH)$(call file_hash,flow/lib/eco.tcl flow/rdo_lane/eco.sdc)$(call config_part,flow/rdo_lane/config.mk,eco)
+LANE_FINISH_HASH = $(LANE_ECO_HASH)$(call config_part,flow/rdo_lane/config.mk,finishing)
 
 $(LANE)/cts.hash: FORCE
 	$(call stamp,$@,$(LANE_CTS_HASH))
 $(LANE)/route.hash: FORCE
 	$(call stamp,$@,$(LANE_ROUTE_HASH))
+$(LANE)/eco.hash: FORCE
+	$(call stamp,$@,$(LANE_ECO_HASH))
 $(LANE)/finish.hash: FORCE
 	$(call stamp,$@,$(LANE_FINISH_HASH))
 
@@ -134,7 +137,12 @@ $(LANE)/route.done: $(LANE)/global_route.done
 	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(LANE)/finish.done: $(LANE)/finish.hash $(LANE)/route.done
+# The ECO reads 5_3_fillcell.odb and writes 5_route.odb, so it can run again.
+$(LANE)/eco.done: $(LANE)/eco.hash $(LANE)/route.done
+	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	touch $@
+
+$(LANE)/finish.done: $(LANE)/finish.hash $(LANE)/eco.done
 	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-finish
 	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" gds
 	$(OPENROAD) -no_init -exit -python scripts/vt_share.py --name rdo_lane --max-slvt 35 \
@@ -149,6 +157,7 @@ views-lane: $(LANE_VIEWS)/done
 cts-lane: $(LANE)/cts.done
 global-route-lane: $(LANE)/global_route.done
 route-lane: $(LANE)/route.done
+eco-lane: $(LANE)/eco.done
 finish-lane: $(LANE)/finish.done
 
 check-lane: $(LANE)/global_place.done
@@ -159,7 +168,7 @@ check-lane: $(LANE)/global_place.done
 
 # top
 TOP_SYNTH_HASH = $(call file_hash,$(TOP_RTL) flow/lib/synth.tcl flow/rdo_top/flow.sdc constraints/rdo_top.func.sdc)$(call config_part,flow/rdo_top/config.mk,synthesis)$(call text_hash,$(SYNTH_DONT_USE))
-TOP_FLOORPLAN_HASH = $(TOP_SYNTH_HASH)$(call file_hash,$(wildcard $(LANE_VIEWS)/*.lef $(LANE_VIEWS)/*.lib) flow/rdo_top/die.tcl flow/rdo_top/floorplan.tcl flow/rdo_top/pdn.tcl $(FLOORPLAN_LIB))$(call config_part,flow/rdo_top/config.mk,floorplan)$(call text_hash,$(LAYOUT_DONT_USE))
+TOP_FLOORPLAN_HASH = $(TOP_SYNTH_HASH)$(call file_hash,$(wildcard $(LANE_VIEWS)/*.lef $(LANE_VIEWS)/*.lib) flow/rdo_top/die.tcl flow/rdo_top/floorplan.tcl flow/rdo_top/pdn.tcl flow/rdo_top/pdn_clip.tcl flow/rdo_top/fastroute.tcl $(FLOORPLAN_LIB))$(call config_part,flow/rdo_top/config.mk,floorplan)$(call text_hash,$(LAYOUT_DONT_USE))
 TOP_PLACE_HASH = $(TOP_FLOORPLAN_HASH)$(call file_hash,flow/rdo_top/chains.tcl flow/lib/supplies.tcl)$(call config_part,flow/rdo_top/config.mk,placement)
 
 $(TOP)/synth.hash: FORCE
@@ -192,13 +201,16 @@ $(TOP)/place.done: $(TOP)/global_place.done
 	touch $@
 
 TOP_CTS_HASH = $(TOP_PLACE_HASH)$(call file_hash,flow/lib/clock.tcl flow/lib/clock_pre.tcl flow/lib/clock_balance.tcl flow/rdo_top/clock_pre.tcl flow/rdo_top/clock.tcl flow/rdo_top/flow_tree.sdc)$(call config_part,flow/rdo_top/config.mk,clock tree)
-TOP_ROUTE_HASH = $(TOP_CTS_HASH)$(call file_hash,flow/lib/route_repair.tcl)$(call config_part,flow/rdo_top/config.mk,routing)
-TOP_FINISH_HASH = $(TOP_ROUTE_HASH)$(call config_part,flow/rdo_top/config.mk,finishing)
+TOP_ROUTE_HASH = $(TOP_CTS_HASH)$(call file_hash,flow/rdo_top/route_repair.tcl)$(call config_part,flow/rdo_top/config.mk,routing)
+TOP_ECO_HASH = $(TOP_ROUTE_HASH)$(call file_hash,flow/lib/eco.tcl)$(call config_part,flow/rdo_top/config.mk,eco)
+TOP_FINISH_HASH = $(TOP_ECO_HASH)$(call config_part,flow/rdo_top/config.mk,finishing)
 
 $(TOP)/cts.hash: FORCE $(LANE_VIEWS)/done
 	$(call stamp,$@,$(TOP_CTS_HASH))
 $(TOP)/route.hash: FORCE $(LANE_VIEWS)/done
 	$(call stamp,$@,$(TOP_ROUTE_HASH))
+$(TOP)/eco.hash: FORCE $(LANE_VIEWS)/done
+	$(call stamp,$@,$(TOP_ECO_HASH))
 $(TOP)/finish.hash: FORCE $(LANE_VIEWS)/done
 	$(call stamp,$@,$(TOP_FINISH_HASH))
 
@@ -214,7 +226,11 @@ $(TOP)/route.done: $(TOP)/global_route.done
 	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(TOP)/finish.done: $(TOP)/finish.hash $(TOP)/route.done
+$(TOP)/eco.done: $(TOP)/eco.hash $(TOP)/route.done
+	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	touch $@
+
+$(TOP)/finish.done: $(TOP)/finish.hash $(TOP)/eco.done
 	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-finish
 	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" gds
 	$(OPENROAD) -no_init -exit -python scripts/vt_share.py --name rdo_top --max-slvt 35 \
@@ -228,6 +244,7 @@ place-top: $(TOP)/place.done
 cts-top: $(TOP)/cts.done
 global-route-top: $(TOP)/global_route.done
 route-top: $(TOP)/route.done
+eco-top: $(TOP)/eco.done
 finish-top: $(TOP)/finish.done
 
 # The top is checked once legalized: global placement leaves a few repair

@@ -92,3 +92,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/lib/route_repair.tcl
 export ROUTE_REPAIR_ITERATIONS = 1500
 export POST_DETAIL_ROUTE_TCL = flow/lib/supplies.tcl
+
+# eco
+# On the routed lane: parasitics extracted, the top's loads and scan budgets
+# (eco.sdc), bounded repair, incremental routing (flow/lib/eco.tcl).
+export ECO_SDC = flow/rdo_lane/eco.sdc
+export ECO_ITERATIONS = 500
+export ECO_ROUNDS = 2

@@ -2,8 +2,9 @@
 # lanes off the tree
 source $::env(FLOW_LIB)/clock.tcl
 
-# The platform estimates clock wires at 51 ohm/um. The tree routes on M4
-# and up, so it is sized with the resistance of M5.
+# The platform estimates clock wires at 51 ohm/um. The top's clock nets
+# route on M5 and up (MIN_CLK_ROUTING_LAYER), so the tree is sized and
+# balanced with the resistance of M5.
 set_wire_rc -clock -layer M5
 
 clock_detach_macros {fake*}

@@ -45,6 +45,8 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export PRE_FLOORPLAN_TCL = flow/rdo_top/die.tcl
 export FOOTPRINT_TCL = flow/rdo_top/floorplan.tcl
 export PDN_TCL = flow/rdo_top/pdn.tcl
+# stripes and pins cut back to the die
+export POST_PDN_TCL = flow/rdo_top/pdn_clip.tcl
 # Channels of 24 x 0.432 um across and 40 rows high keep every lane origin on
 # the site and track grid. Both are under the 12 um limit.
 export TOP_CHANNEL_X = 10.368
@@ -54,6 +56,11 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 # M8 and M9 carry power only
 export MAX_ROUTING_LAYER = M7
+# Clock nets on M5 and up. On M4 and up, the wire to lane 2's clock pin came
+# out of global routing 60 ps slower than the tree step had balanced it.
+export MIN_CLK_ROUTING_LAYER = M5
+# More of M6 and M7 for global routing where the lanes' wires enter T
+export FASTROUTE_TCL = flow/rdo_top/fastroute.tcl
 
 # placement
 # chains stitched in placement order, supplies joined after each stage
@@ -76,8 +83,17 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
 # routing
+# layer adjustments again, for the global router's own session
+export PRE_GLOBAL_ROUTE_TCL = flow/rdo_top/fastroute.tcl
 # The stock repair after global routing is replaced by bounded passes.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = flow/lib/route_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/rdo_top/route_repair.tcl
 export ROUTE_REPAIR_ITERATIONS = 1500
 export POST_DETAIL_ROUTE_TCL = flow/lib/supplies.tcl
+
+# eco
+# On the routed top: parasitics extracted, bounded repair, incremental
+# routing (flow/lib/eco.tcl).
+export ECO_SDC =
+export ECO_ITERATIONS = 500
+export ECO_ROUNDS = 2

@@ -26,7 +26,8 @@ foreach inst $lanes {x y orient} $lane_places {
 }
 
 # Rows are kept only in the top region, right of lane 3 and up to the
-# notch, so that the channels stay plain.
+# notch, so that the channels stay plain. The row along the die's top edge
+# goes too: its rail would lie half outside the die.
 set region_lx $lane_width
 set region_ly [expr { $lane_height + $channel_y }]
 foreach row [$block getRows] {
@@ -38,7 +39,8 @@ foreach row [$block getRows] {
   set site [$row getSite]
   set orient [$row getOrient]
   odb::dbRow_destroy $row
-  if { $ly < $region_ly || $ux <= $region_lx } {
+  set row_height [fp_um [$site getHeight]]
+  if { $ly < $region_ly || $ux <= $region_lx || $ly + $row_height > $die_uy - 1e-6 } {
     continue
   }
   set site_width [fp_um [$site getWidth]]
@@ -62,9 +64,16 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 }
 
 # Residuals enter on M6 on the west edge, over lane 3, which blocks M1-M5.
+# Over lane 3 the 154 residual wires have M6 alone. With a pin at every
+# other track global routing overflowed beside the pins, and every later
+# incremental route went through the overflow again (top runs 4 and 5), so
+# the pins are spread over most of lane 3's edge, at every twelfth track.
 set lane3_ly [expr { $lane_height + $channel_y }]
+set tracks $::fp_tracks
+dict set ::fp_tracks M6 [list 0.016 0.384]
 set rest [fp_pins_along [fp_ports_in_order {res_valid res_ready res_header res_data}] \
   M6 west $die_lx [expr { $die_uy - 2.0 }] $lane3_ly]
+set ::fp_tracks $tracks
 
 # clocks and resets at the inner corner
 lappend rest {*}[fp_pins_along {clk aclk rst_n aresetn} M6 east $notch_x \

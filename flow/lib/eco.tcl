@@ -1,0 +1,143 @@
+# ECO on the routed database, in rounds until setup and hold are met
+#
+# The stage reads 5_3_fillcell.odb and writes 5_route.odb, so that it can run
+# again from the same input. ECO_SDC adds what the level above asks of the
+# block beyond its own constraints.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+set ::eco_block [ord::get_db_block]
+set ::eco_spef_corner_defined 0
+
+proc eco_extract { name } {
+  if { !$::eco_spef_corner_defined } {
+    define_process_corner -ext_model_index 0 X
+    set ::eco_spef_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  # Extracted values go over placement estimates, so that the nets a repair
+  # changes are estimated, not routed again one at a time. One read a
+  # corner: with one read in all, the fast corner's hold was off.
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_report { title } {
+  puts "eco: $title"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_checks -path_delay max -format end -group_path_count 10
+  report_checks -path_delay min -format end -group_path_count 10
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# every instance's master and place, and every net's pin count
+proc eco_snapshot {} {
+  set insts [dict create]
+  foreach inst [$::eco_block getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$::eco_block getNets] {
+    dict set nets [$net getName] [llength [$net getITerms]]
+  }
+  return [list $insts $nets]
+}
+
+proc eco_round { round } {
+  remove_fillers
+  global_route -start_incremental
+  lassign [eco_snapshot] insts_before nets_before
+
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -max_iterations $::env(ECO_ITERATIONS) -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_iterations $::env(ECO_ITERATIONS) -verbose
+
+  # New and changed cells are legalized around the others, which stay put.
+  set changed {}
+  set locked {}
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if { [dict exists $insts_before $name] && [dict get $insts_before $name] eq $now } {
+      if { [$inst getPlacementStatus] eq "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets whose pins changed or moved lose their wires and are routed again.
+  set dirty [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set dirty [$net getName] $net
+      }
+    }
+  }
+  foreach net [$::eco_block getNets] {
+    set name [$net getName]
+    if { [$net isSpecial] } {
+      continue
+    }
+    if { ![dict exists $nets_before $name] \
+      || [dict get $nets_before $name] != [llength [$net getITerms]] } {
+      dict set dirty $name $net
+    }
+  }
+  set wires 0
+  dict for {name net} $dirty {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr wires
+    }
+  }
+  utl::info FLW 950 "eco: [llength $changed] cells new or changed, [dict size $dirty] nets to route again, $wires wires removed"
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
+  if { ![design_is_routed] } {
+    utl::error FLW 951 "eco: the design has unrouted nets"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
+
+eco_extract 5_4_eco_0
+if { [env_var_exists_and_non_empty ECO_SDC] } {
+  source $::env(ECO_SDC)
+}
+eco_report "routed database, before the ECO"
+
+# Rounds go on until setup and hold are met or ECO_ROUNDS have run. Nets
+# changed in a round are estimated until the next extraction, so a round's
+# repair can fall short.
+for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
+  if { [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 } {
+    break
+  }
+  eco_round $round
+  eco_extract 5_4_eco_$round
+  eco_report "after ECO round $round"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
