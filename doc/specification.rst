@@ -394,7 +394,7 @@ pins. Top nets cross the lanes on M6 and M7.
 ========================  =============================================
 pins                      edge
 ========================  =============================================
-res_                      west, beside lane 3
+res_                      west, beside lane 3, every twelfth M6 track
 lvl_                      notch, vertical inner edge
 rt_                       notch, horizontal inner edge near the corner
 s_axi_                    south, below the lane 0 / lane 1 channel
@@ -468,6 +468,10 @@ the top's ``clk`` registers stood at 728 ps and the lanes' at 726 to 732 ps.
 The ``aclk`` root took 36 buffers, and its registers stood at 718 ps before
 the last of them.
 
+The top's clock nets route on M5 and up, and the tree is balanced with M5's
+resistance. Routed on M4 and up, the long wire to lane 2's pin came out of
+global routing 60 ps later than balanced (``runs/top-route-5.rst``).
+
 Every register is a scan flop, and clock gates are ICG cells inserted in
 synthesis on enable groups with their test enable on ``scan_en``.
 
@@ -492,7 +496,15 @@ lvl_data, lvl_last, stat_*, scan_out
 ========================================  ======  ===========================
 
 The lane keeps at least 909 - 27 - 300 = 582 ps for its own wire between a
-port and its register. The budgets count from the mean clock arrival at the
+port and its register.
+
+The scan ports are the exception. ``scan_in`` and ``scan_out`` go straight to
+top ports, which have a budget of 300 ps of their own, so the top's wire
+comes out of the lane's share. From lane 2 that wire takes about 280 ps at
+SS. The lane's sign-off constraints keep 300 ps, and the ECO on the routed
+lane holds the scan outputs to 580 ps outside the lane, which leaves the
+lane 302 ps from its register clock, and sizes every output for 40 fF of top
+wire (``flow/rdo_lane/eco.sdc``). The budgets count from the mean clock arrival at the
 lane's registers. At the top, ``rst_n`` has 360 ps and ``aresetn`` 1000 ps on
 ``aclk``, and the scan ports 300 ps, besides the link budgets of the
 interface.

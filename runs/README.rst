@@ -20,6 +20,7 @@ lane-place-3      detailed placement     44c75a9  -7.2        -0.007    n/r     
 top-place-3       detailed placement     0cec87a  -67.1       -0.153    n/r     n/r       n/r    15,194 cells, lane views of run 2
 lane-route-4      global route           be75f4f  -3.1        n/r       -4.1    0         n/r    142,861 cells; detailed route not finished
 top-clock-4       clock tree             6be396c  -241.4      -0.30     +10.0   n/r       n/r    attempt e, lane views after the tree
+top-route-5       global route (run 8)   a35ac46  -246.8      -1.13     -8.9    0         n/r    15,434 cells placed, 207 hold buffers
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
 n/a: not applicable to the stage; n/r: not run yet. From lane-route-4 on the
