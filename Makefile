@@ -100,10 +100,13 @@ $(LANE_VIEWS)/views.hash: FORCE
 	$(call stamp,$@,$(LANE_VIEWS_HASH))
 
 $(LANE_VIEWS)/done: $(LANE_VIEWS)/views.hash $(LANE)/$(LANE_VIEW_STAGE).done
+	rm -f $(LANE_VIEWS)/rdo_lane.lef $(LANE_VIEWS)/rdo_lane_*.lib
 	for corner in slow fast typical; do \
 	  $(ORFS_LANE) VIEW_CORNER=$$corner VIEWS_DIR=$(LANE_VIEWS) VIEW_SOURCE=$(LANE_VIEW_SOURCE) \
 	    RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	  test -f $(LANE_VIEWS)/rdo_lane_$$corner.lib || exit 1; \
 	done
+	test -f $(LANE_VIEWS)/rdo_lane.lef
 	touch $@
 endif
 
@@ -139,7 +142,9 @@ $(LANE)/route.done: $(LANE)/global_route.done
 
 # The ECO reads 5_3_fillcell.odb and writes 5_route.odb, so it can run again.
 $(LANE)/eco.done: $(LANE)/eco.hash $(LANE)/route.done
+	rm -f $(LANE)/results/5_4_eco.ok
 	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $(LANE)/results/5_4_eco.ok
 	touch $@
 
 $(LANE)/finish.done: $(LANE)/finish.hash $(LANE)/eco.done
@@ -227,7 +232,9 @@ $(TOP)/route.done: $(TOP)/global_route.done
 	touch $@
 
 $(TOP)/eco.done: $(TOP)/eco.hash $(TOP)/route.done
+	rm -f $(TOP)/results/5_4_eco.ok
 	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $(TOP)/results/5_4_eco.ok
 	touch $@
 
 $(TOP)/finish.done: $(TOP)/finish.hash $(TOP)/eco.done

@@ -141,3 +141,6 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# The stage's make rule reads this, since the log's pipe hides the exit code.
+close [open $::env(RESULTS_DIR)/5_4_eco.ok w]

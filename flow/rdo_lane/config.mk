@@ -98,4 +98,5 @@ export POST_DETAIL_ROUTE_TCL = flow/lib/supplies.tcl
 # (eco.sdc), bounded repair, incremental routing (flow/lib/eco.tcl).
 export ECO_SDC = flow/rdo_lane/eco.sdc
 export ECO_ITERATIONS = 500
-export ECO_ROUNDS = 2
+# Each round extracts and routes the whole lane again.
+export ECO_ROUNDS = 1
