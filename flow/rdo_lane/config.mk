@@ -98,5 +98,6 @@ export POST_DETAIL_ROUTE_TCL = flow/lib/supplies.tcl
 # (eco.sdc), bounded repair, incremental routing (flow/lib/eco.tcl).
 export ECO_SDC = flow/rdo_lane/eco.sdc
 export ECO_ITERATIONS = 500
-# Each round extracts and routes the whole lane again.
-export ECO_ROUNDS = 1
+# Each round extracts the lane and runs the detailed router again. With no
+# round the stage only reports the routed lane from its extraction.
+export ECO_ROUNDS = 0
