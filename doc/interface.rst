@@ -161,7 +161,10 @@ Both resets are synchronous and active low. Every unit on ``clk`` enters and
 leaves reset exactly four ``clk`` cycles after ``rst_n`` changes at the pin,
 so that dispatch, the rate-table loader and the lanes leave reset in the same
 cycle. The AXI4-Lite slave and its registers enter and leave reset two
-``aclk`` cycles after ``aresetn`` changes.
+``aclk`` cycles after ``aresetn`` changes. After power-up the outputs are
+undefined until the first reset has acted, that is for five ``clk`` cycles
+of ``rst_n`` low on the clk ports and three ``aclk`` cycles of ``aresetn``
+low on the AXI4-Lite ports.
 
 A reset of the clk domain alone empties the lanes, dispatch, the decision and
 the winner buffers, drops every open TU and every level word not yet taken,

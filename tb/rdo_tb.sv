@@ -291,11 +291,12 @@ module rdo_tb;
 
   // Reset tracking. The clk units enter and leave reset RESET_STAGES cycles
   // after the pin changes, and the AXI4-Lite slave AXI_RESET_STAGES aclk
-  // cycles after; the checks allow one cycle either way.
+  // cycles after; the checks allow one cycle either way. Outputs are not
+  // judged after power-up until the first reset has acted.
 
-  int rst_low_edges = 1;
+  int rst_low_edges = 0;
   int rst_high_edges = 0;
-  int arst_low_edges = 1;
+  int arst_low_edges = 0;
   int arst_high_edges = 0;
   bit clk_in_reset = 1'b1;
   bit clk_resetting = 1'b0;
@@ -425,7 +426,7 @@ module rdo_tb;
     logic [63:0] summary;
     logic [63:0] word;
 
-    if (clk_resetting) begin
+    if (clk_resetting || !clk_ever_reset) begin
       expect_queue.delete();
       level_tu = -1;
       tus_pushed = tus_checked;
@@ -482,7 +483,7 @@ module rdo_tb;
     if (clk_ever_reset && tables_pending && tables_pending_edges > 2) begin
       assert (!res_ready) else $error("res_ready high before a complete refresh has landed");
     end
-    if (level_wait && rst_low_edges <= RESET_STAGES && !clk_in_reset) begin
+    if (clk_ever_reset && level_wait && rst_low_edges <= RESET_STAGES && !clk_in_reset) begin
       assert (lvl_valid) else $error("lvl_valid dropped before lvl_ready");
       assert (lvl_data == level_data_held && lvl_last == level_last_held
               && lvl_candidate == level_candidate_held && lvl_cost == level_cost_held
@@ -560,11 +561,11 @@ module rdo_tb;
         else $error("AXI4-Lite awready %b wready %b bvalid %b arready %b rvalid %b while the slave is in reset (aresetn low for %0d, high for %0d edges)",
                     s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, arst_low_edges, arst_high_edges);
     end
-    if (b_wait && !axi_in_reset && arst_low_edges <= AXI_RESET_STAGES) begin
+    if (axi_ever_reset && b_wait && !axi_in_reset && arst_low_edges <= AXI_RESET_STAGES) begin
       assert (s_axi_bvalid && s_axi_bresp == b_resp_held)
         else $error("write response dropped or changed before bready");
     end
-    if (r_wait && !axi_in_reset && arst_low_edges <= AXI_RESET_STAGES) begin
+    if (axi_ever_reset && r_wait && !axi_in_reset && arst_low_edges <= AXI_RESET_STAGES) begin
       assert (s_axi_rvalid && s_axi_rresp == r_resp_held && s_axi_rdata == r_data_held)
         else $error("read data dropped or changed before rready");
     end
