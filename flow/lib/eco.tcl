@@ -55,6 +55,7 @@ proc eco_round { round } {
   global_route -start_incremental
   lassign [eco_snapshot] insts_before nets_before
 
+  repair_design -verbose
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -max_iterations $::env(ECO_ITERATIONS) -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \

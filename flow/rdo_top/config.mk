@@ -96,4 +96,4 @@ export POST_DETAIL_ROUTE_TCL = flow/lib/supplies.tcl
 # routing (flow/lib/eco.tcl).
 export ECO_SDC =
 export ECO_ITERATIONS = 500
-export ECO_ROUNDS = 2
+export ECO_ROUNDS = 1
