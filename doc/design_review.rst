@@ -93,7 +93,9 @@ Serious findings
        west column MY (lv0, lv1, sig, gt1), east column R0 (ft0, ft1, it0,
        it1).
      - ``scripts/check_floorplan.py`` in CI holds every macro's pin edge
-       to face rows. Lane global route has not been run yet.
+       to face rows. Lane global route ended with no overflow
+       (``runs/lane-route-4.rst``) and detailed routing with no violation
+       (``runs/lane-route-5.rst``).
 
 Lesser findings
 ---------------

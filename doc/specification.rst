@@ -35,6 +35,9 @@ inverse transform (``rdo_inv_xform``), whose output the cost unit
 with the best candidate of the TU so far, and the lane either streams the
 candidate's levels to the top's winner buffer (keep) or frees them (drop).
 
+The RTL is frozen at commit 0cec87a. A later change to it needs a reason from
+a report, a review or a failing test, and is recorded in ``runs/``.
+
 Clocks and sizes
 ----------------
 

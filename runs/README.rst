@@ -21,9 +21,14 @@ top-place-3       detailed placement     0cec87a  -67.1       -0.153    n/r     
 lane-route-4      global route           be75f4f  -3.1        n/r       -4.1    0         n/r    142,861 cells; detailed route not finished
 top-clock-4       clock tree             6be396c  -241.4      -0.30     +10.0   n/r       n/r    attempt e, lane views after the tree
 top-route-5       global route (run 8)   a35ac46  -246.8      -1.13     -8.9    0         n/r    15,434 cells placed, 207 hold buffers
+lane-route-5      detailed route, GDS    f5a3b4a  -60.8       -1.77     +2.1    0         0        142,861 cells, extracted (ECO stage report)
+lane-signoff-1    sign-off, both modes   f5a3b4a  -60.8       -1.77     met     n/a       FAIL     DRC and LVS: see the record
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
 n/a: not applicable to the stage; n/r: not run yet. From lane-route-4 on the
 figures are with propagated clocks, from the stage's own log (setup and hold
-at SS and FF, the flow's margins of 5 and 10 ps included). Records without a
+at SS and FF, the flow's margins of 5 and 10 ps included). From lane-route-5
+on they are from extracted parasitics: the ECO stage's report, or the
+sign-off's own, without the flow's margins. The DRC column of lane-route-5
+is the detailed router's count. Records without a
 row: own-checks, flat-timing-dev and coverage-1 (checks and their trials).

@@ -111,6 +111,26 @@ name = "scan_out*"
 modes = ["func", "shift"]
 output_ns = [0.0, 0.3]
 
+# The residual samples are 16 bits wide on the link, and the lane reads bits
+# [8:0] of each (doc/specification.rst, Candidate format).
+[[allow]]
+what = "unread_input"
+names = ["cand_data[9]", "cand_data[10]", "cand_data[11]", "cand_data[12]",
+  "cand_data[13]", "cand_data[14]", "cand_data[15]", "cand_data[25]",
+  "cand_data[26]", "cand_data[27]", "cand_data[28]", "cand_data[29]",
+  "cand_data[30]", "cand_data[31]", "cand_data[41]", "cand_data[42]",
+  "cand_data[43]", "cand_data[44]", "cand_data[45]", "cand_data[46]",
+  "cand_data[47]", "cand_data[57]", "cand_data[58]", "cand_data[59]",
+  "cand_data[60]", "cand_data[61]", "cand_data[62]", "cand_data[63]",
+  "cand_data[73]", "cand_data[74]", "cand_data[75]", "cand_data[76]",
+  "cand_data[77]", "cand_data[78]", "cand_data[79]", "cand_data[89]",
+  "cand_data[90]", "cand_data[91]", "cand_data[92]", "cand_data[93]",
+  "cand_data[94]", "cand_data[95]", "cand_data[105]", "cand_data[106]",
+  "cand_data[107]", "cand_data[108]", "cand_data[109]", "cand_data[110]",
+  "cand_data[111]", "cand_data[121]", "cand_data[122]", "cand_data[123]",
+  "cand_data[124]", "cand_data[125]", "cand_data[126]", "cand_data[127]"]
+reason = "bits [15:9] of each residual sample are not read, as the specification states"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -20,67 +20,76 @@ that cover them). Runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures are from the runs named, on the commits given (up to commit
-6be396c for the layout, 66c60e2 for CI). The lane has been taken through its
-clock tree and global routing and the top through its clock tree; no level
-has been through detailed routing and sign-off, so the block is not signed
-off.
+Figures are from the runs named, on the commits given (up to commit f5a3b4a
+for the layout, f5a3b4a for CI). The lane has been routed to GDS and through
+its first full sign-off run, whose verdict was FAIL
+(`runs/lane-signoff-1.rst`). The top has been through global routing with
+the lane views written after the lane's tree; its run with the final lane
+views has not finished. The block is not signed off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | 8x8 candidates per lane | 96 cycles at MULTIPLIERS = 4 | 96 cycles (`FIGURE cycles_per_8x8`) | bench `+test=workload`, 6ea8b08 |
 | candidate bus | 8 beats per 8x8 | 8 beats, 8 cycles | bench `+test=workload`, 6ea8b08 |
-| lane cells | about 26,000, ceiling 52,000 | 127,053 at synthesis, 142,861 after global route (missed) | lane runs 3 and 4 |
-| top cells of its own | about 12,000, ceiling 24,000 | 14,359 at synthesis, 15,194 placed | top run 3, 0cec87a |
+| lane cells | about 26,000, ceiling 52,000 | 127,053 at synthesis, 142,861 routed (missed) | lane runs 3 and 5 |
+| top cells of its own | about 12,000, ceiling 24,000 | 14,359 at synthesis, 15,434 placed | top runs 3 and 8 |
 | placed setup at SS, 909 ps | WNS no worse than -45 ps | lane -7.2 ps; top -67.1 ps on three lane 2 scan ports (missed) | lane run 3, 44c75a9; top run 3, 0cec87a |
-| setup and hold after the tree (flow) | met, 5% OCV, 27 and 8 ps uncertainty | lane -3.1 and -4.1 ps at global route; top hold met, setup -241 ps on lane 2 scan outputs | lane run 4, be75f4f; top run 4, 6be396c |
-| lane clock tree | port registers within 30 ps of the mean, slew 60 ps at TT | -15.8 to +29.7 ps at SS, insertion 301 ps, slew 30.0 ps at TT | lane run 4, `scripts/clock_tree.tcl` |
+| setup and hold, routed lane (sign-off) | met at SS and FF, 5% OCV | setup -60.8 ps at SS (117 endpoints), hold met (missed) | `runs/lane-signoff-1.rst`, f5a3b4a |
+| slew, routed lane (sign-off) | 320 ps at SS | 314 pins over, worst 405.5 ps (missed) | `runs/lane-signoff-1.rst`, f5a3b4a |
+| top after global route (flow) | met | setup -246.8 ps on lane 2 scan outputs, hold -8.9 ps | top run 8, a35ac46 |
+| lane detailed route | no violation | 0 violations after 22 iterations, 4 h 06 min | lane run 5, f5a3b4a |
+| lane DRC and LVS | no class of error beyond a stock block's | 23 M2 stubs missing from the GDS; 6 rules beyond the stock set (missed) | `runs/lane-signoff-1.rst` |
+| lane clock tree | port registers within 30 ps of the mean, slew 60 ps at TT | -15.8 to +29.7 ps at SS, insertion 301 ps, slew 30.0 ps at TT (global route) | lane run 4, `scripts/clock_tree.tcl` |
 | cost path | within 5 cycles | 3 register stages and a 2-cycle grant wait: 5 | `scripts/cost_path.py`, 0cec87a |
 | lane utilization | 53% | 51.7% at global placement (band 53 +- 1.5) | lane run 3, 44c75a9 |
-| plain channels | at most 12 um | 10.37 and 10.80 um, no rows | top runs 2 to 4 |
-| SLVT share | at most 35% of cells | lane 15.4%, top 15.4% at placement | lane run 3, top run 3 |
+| plain channels | at most 12 um | 10.37 and 10.80 um, no rows | top runs 2 to 8 |
+| SLVT share | at most 35% of cells | lane 13.9% routed, top 15.4% at placement | lane run 5, top run 3 |
 | scan | every register a scan flop, every chain shifts | lane 15,497 scan flops in 4 chains; all 4 lane and 18 top chains shift (placed databases) | `scripts/scan_shift.py`, lane run 3, top run 2 |
 | four-state reset | no control output unknown after reset | none (Icarus, 1,484 cycles) | `scripts/xcheck.py` |
-| coverage | 90% of lines and branches | top 99.90% and 99.27%, lane 99.86% and 98.96% | `signoff --only coverage`, 6ea8b08 |
+| coverage | 90% of lines and branches | top 99.90% and 99.27%, lane 99.86% and 98.96%; lane PASS again in its sign-off run | `signoff --only coverage`, 6ea8b08; `runs/lane-signoff-1.rst` |
 | mutants | 26 of 30, 14 of 20 in control | lane PASS; top 29 of 30 and 20 of 20 | `make ci` from a clean clone, 66c60e2 |
-| routing, GDS, IR drop, DRC, LVS, flat timing | see `doc/specification.rst` | not run to the end | |
+| IR drop, flat timing, top DRC and LVS | see `doc/specification.rst` | not measured: the lane's power and IR-drop checks stopped on the SPEF's names | `runs/lane-signoff-1.rst` |
 
 ## Status
 
-The RTL is complete at full size: the lane's forward and inverse partial
-butterfly engines, RDOQ with its one-cycle c1 loop, the cost unit and the
-level buffer, and the top's dispatch with its registered residual port, the
-rate-table loader, the decision, the winner ring and the AXI4-Lite
-registers. It matches the bit-exact reference model in all twelve testbench
-runs, and the sustained 8x8 workload reaches the locked goal of 96 cycles a
-candidate. Both levels have their constraints by mode. The flow takes the
-lane through its clock tree and global routing with no overflow and the top
-through its clock tree, with the SRAMs clocked from the register tree and the
-top's clk and aclk roots balanced against the lanes' registers
-(`doc/specification.rst`, Clocking). The RTL is not frozen.
+The RTL is complete at full size and frozen at commit 0cec87a, its last
+change: from here an RTL change needs a reason from a report, a review or a
+failing test. It
+matches the bit-exact reference model in all twelve testbench runs, and the
+sustained 8x8 workload reaches the locked goal of 96 cycles a candidate.
 
-Open items, each with its figure in `runs/`:
+The lane has been routed with no router violation, written to GDS and run
+through the whole sign-off. Its testbench, coverage, equivalence of the
+final and synthesized netlists, crossings, placement, grid, macros and
+constraint checks pass. The top's flow reaches global routing with no
+overflow, and an ECO stage (`flow/lib/eco.tcl`) now runs on the routed
+database of each level before finishing.
 
-- The lane is five times the planned size (127,053 cells at synthesis against
-  an estimate of 26,000). The transform engines are 100,000 of it: their
-  shared core holds a 4 x 32 input buffer so that the 32x32 column pass writes
-  in place, and 32-wide term and butterfly registers. The lane outline is
-  therefore 268 um wide, not 90 um, the top 824 um, and the top's
-  lane-to-top wires exceed the 250 um behind the lane port budgets.
-- The scan outputs of lane 2 miss their 300 ps budget at the top by 241 ps
-  (`runs/top-clock-4.rst`): the lane sizes its port buffers for the
-  specification's 10 fF, and lane 2's ports face a channel without rows, so
-  they drive about 36 fF of wire to the top's first buffer. The lane's flow
-  constraints need to size its outputs for the top's wires.
-- Detailed routing of the lane has not finished (`runs/lane-route-4.rst`):
-  it needs about 40 GB at 8 threads and must run alone on the machine, and
-  the three starts of this run were stopped or ran out of memory. The top's
-  global routing with the lane views after the tree was still running. GDS,
-  the final lane views, power, IR drop, flat timing, DRC, LVS and the
-  sign-off runs in both modes follow that.
+Open items, each with its figure and cause in `runs/` and a row in
+`signoff/pending`:
+
+- The lane is five times the planned size (127,053 cells at synthesis
+  against an estimate of 26,000), mostly the transform engines' input buffer
+  and 32-wide registers. The lane outline is 268 um wide, not 90 um.
+- The routed lane misses setup by 60.8 ps and the slew limit on 314 pins,
+  before any ECO repair round. Its GDS lacks 23 router stubs that KLayout's
+  DEF reader joins away, and six DRC rules beyond a stock block's fail.
+- The scan stitch gives nets and buffers bracketed names
+  (`scan_out[0]_chain`), which the extracted SPEF escapes, so power and IR
+  drop could not be analysed and 8 nets have no parasitics.
+- The rtl check could not pair 5,808 registers with the RTL, because small
+  unpacked arrays of the transform core are named differently by synthesis
+  and by the check. Declaring them packed needs the lane synthesized again.
+- The gate-level runs stopped at power-up, where the testbench judged
+  outputs before the first reset had acted. The testbench is fixed, and the
+  runs have not been repeated.
+- The scan outputs of lane 2 miss their budget at the top by about 247 ps.
+  The lane's ECO sizes its outputs for 40 fF of top wire and holds its scan
+  outputs to 302 ps (`flow/rdo_lane/eco.sdc`), and has not run yet.
+- The top has not been through detailed routing and sign-off, and flat
+  timing has not been run on final netlists.
 - One mutant at the top survives (`runs/coverage-1.rst`): a bit of an event
   counter's saturation compare, which needs 65,528 events on one counter.
-  The lane's four survivors are those of `runs/mutants-1.rst`.
 
 ## Layout of the repository
 
