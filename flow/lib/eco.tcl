@@ -8,16 +8,25 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 set ::eco_block [ord::get_db_block]
-set ::eco_spef_corner_defined 0
-
+# Extraction drops the router's patch shapes from the database, and a
+# database written after it lost them (29,281 M2 min-area misses in lane
+# sign-off 1). The routing is therefore extracted in a session of its own,
+# from a copy written for it.
 proc eco_extract { name } {
-  if { !$::eco_spef_corner_defined } {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_spef_corner_defined 1
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set copy $::env(RESULTS_DIR)/$name.odb
   set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
+  set script $::env(RESULTS_DIR)/$name.tcl
+  write_db $copy
+  set file [open $script w]
+  puts $file "read_db $copy"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $spef"
+  close $file
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script \
+    > $::env(LOG_DIR)/$name.log 2>@1
+  file delete $copy
+
   # Extracted values go over placement estimates, so that the nets a repair
   # changes are estimated, not routed again one at a time. One read a
   # corner: with one read in all, the fast corner's hold was off.
