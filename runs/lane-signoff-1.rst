@@ -24,6 +24,9 @@ crossings      PASS
 bench          PASS     the lane in place as ``rdo_tb.dut.u_lane0`` to ``u_lane3``
 power, ir      ERROR    the parasitics do not fit the layout
 macros         PASS
+mutants        PASS     2 of 2, four survivors as before
+routing        FAIL     29,281 M2 min-area misses and corner spacing: patches lost
+record         FAIL     no row in runs/signoff.csv yet
 rtl            FAIL     5,875 registers and 352 macro inputs not proved equal
 gatesim        FAIL     0 of 24 runs, all within five cycles of power-up
 electrical     FAIL     up to 314 pins over the 320 ps slew limit at SS
@@ -35,8 +38,32 @@ constrained,
 clocks, sdc
 =============  =======  ========================================================
 
-The remaining checks (ports, routing, mutants and the rest) were still
-running when this record was written, and are not in it.
+The run took 75 minutes. Of the later checks, mutants passed (survivors 9,
+28, 94 and 106, as in ``mutants-1.rst``), routing failed (below), and
+record failed, since ``runs/signoff.csv`` has no row for the lane until a run
+with ``--record`` is committed. The verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rdo_lane (not signed off): 16 passed; failed: gatesim, rtl, structure, routing, power,
+   ir, drc, lvs, parasitics, slack, electrical, record; open: size
+
+Patches lost to the extraction
+------------------------------
+
+.. code-block:: text
+
+   fail rules/Min_Area/M2: 29281 in .../routing/violations.txt
+   fail rules/Corner_Spacing/M3: 14546 ...
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The ECO stage extracted the lane in its own session and then wrote
+``5_route.odb``, so every patch shape that the router had added for minimum
+area and enclosure was gone from the database that finishing and the GDS
+came from. That explains the min-area misses and, most likely, the V1
+enclosure and corner-spacing markers of the DRC deck below. The ECO stage
+now extracts in a separate session from a copy of the database, and the
+lane is being finished again from its routed database.
 
 Timing and slew
 ---------------
@@ -88,8 +115,8 @@ last segment is shorter than the wire's width (27 warnings in
 The DRC deck ran on 81 of the lane's 405 windows. Besides gds/wires, six
 rules that the stock blocks do not break failed: V1.M2.EN.2 (26,564),
 M3.S.6 (3,472), M2.S.6 (693), V1.S.3 (17), M4.S.2 (2) and M2.S.2 (1). The
-V1.M2.EN.2 markers lie all over the lane, not in one place. Their cause was
-not found in this run.
+V1.M2.EN.2 markers lie all over the lane, not in one place, as the lost
+patches would.
 
 Equivalence with the RTL and the gate-level runs
 ------------------------------------------------

@@ -74,6 +74,10 @@ Open items, each with its figure and cause in `runs/` and a row in
 - The routed lane misses setup by 60.8 ps and the slew limit on 314 pins,
   before any ECO repair round. Its GDS lacks 23 router stubs that KLayout's
   DEF reader joins away, and six DRC rules beyond a stock block's fail.
+- The ECO stage extracted the lane in its own session before writing the
+  database, which dropped the router's patch shapes: the routing check found
+  29,281 M2 min-area misses, and the DRC markers most likely come from the
+  same loss. The stage now extracts from a copy in a separate session.
 - The scan stitch gives nets and buffers bracketed names
   (`scan_out[0]_chain`), which the extracted SPEF escapes, so power and IR
   drop could not be analysed and 8 nets have no parasitics.
