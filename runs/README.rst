@@ -23,6 +23,8 @@ top-clock-4       clock tree             6be396c  -241.4      -0.30     +10.0   
 top-route-5       global route (run 8)   a35ac46  -246.8      -1.13     -8.9    0         n/r    15,434 cells placed, 207 hold buffers
 lane-route-5      detailed route, GDS    f5a3b4a  -60.8       -1.77     +2.1    0         0        142,861 cells, extracted (ECO stage report)
 lane-signoff-1    sign-off, both modes   f5a3b4a  -60.8       -1.77     met     n/a       FAIL     DRC and LVS: see the record
+lane-signoff-2    sign-off, both modes   41a3941  -60.8       -1.77     +2.1    n/a       0        DRC and LVS pass; open: timing, slew, rtl, SPEF names
+top-route-9       detailed route         41a3941  -95.5       -0.26     +1.2    0         2        final lane views; ECO and GDS not finished
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
 n/a: not applicable to the stage; n/r: not run yet. From lane-route-4 on the

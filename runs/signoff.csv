@@ -1,0 +1,17 @@
+name,figure,value
+rdo_lane,bench_cycles_per_4x4,28
+rdo_lane,bench_cycles_per_8x8,96
+rdo_lane,bench_multipliers,4
+rdo_lane,bench_res_beats_per_8x8,8
+rdo_lane,bench_res_cycles_per_8x8,8
+rdo_lane,cell_area_um2,18353.4
+rdo_lane,core_area_um2,37301.5
+rdo_lane,die_area_um2,38183.3
+rdo_lane,excepted_endpoints,0
+rdo_lane,exceptions,2
+rdo_lane,hold_slack_ns,0.002123
+rdo_lane,period_ns,0.909
+rdo_lane,setup_slack_ns,-0.060831
+rdo_lane,synth_cells,127053
+rdo_lane,timed_endpoints,64432
+rdo_lane,wire_length_um,841917

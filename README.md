@@ -20,10 +20,10 @@ that cover them). Runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures are from the runs named, on the commits given (up to commit f5a3b4a
-for the layout, f5a3b4a for CI). The lane has been routed to GDS and through
-its first full sign-off run, whose verdict was FAIL
-(`runs/lane-signoff-1.rst`). The top has been through global routing with
+Figures are from the runs named, on the commits given (up to commit 41a3941
+for the layout, 021c647 for CI). The lane has been routed to GDS and run
+twice through the whole sign-off (`runs/lane-signoff-1.rst`). The second
+run's open items are timing, slew, the rtl check and the SPEF's names. The top has been through global routing with
 the lane views written after the lane's tree; its run with the final lane
 views has not finished. The block is not signed off.
 
@@ -37,8 +37,9 @@ views has not finished. The block is not signed off.
 | setup and hold, routed lane (sign-off) | met at SS and FF, 5% OCV | setup -60.8 ps at SS (117 endpoints), hold met (missed) | `runs/lane-signoff-1.rst`, f5a3b4a |
 | slew, routed lane (sign-off) | 320 ps at SS | 314 pins over, worst 405.5 ps (missed) | `runs/lane-signoff-1.rst`, f5a3b4a |
 | top after global route (flow) | met | setup -246.8 ps on lane 2 scan outputs, hold -8.9 ps | top run 8, a35ac46 |
+| top routed, extracted (ECO stage report) | met | setup -95.5 ps, hold +1.2 ps, 2 router violations | top run 9, 41a3941 |
 | lane detailed route | no violation | 0 violations after 22 iterations, 4 h 06 min | lane run 5, f5a3b4a |
-| lane DRC and LVS | no class of error beyond a stock block's | 23 M2 stubs missing from the GDS; 6 rules beyond the stock set (missed) | `runs/lane-signoff-1.rst` |
+| lane DRC and LVS | no class of error beyond a stock block's | no rule beyond the stock set (81 of 405 windows), GDS and database agree | `runs/lane-signoff-1.rst`, second run, 41a3941 |
 | lane clock tree | port registers within 30 ps of the mean, slew 60 ps at TT | -15.8 to +29.7 ps at SS, insertion 301 ps, slew 30.0 ps at TT (global route) | lane run 4, `scripts/clock_tree.tcl` |
 | cost path | within 5 cycles | 3 register stages and a 2-cycle grant wait: 5 | `scripts/cost_path.py`, 0cec87a |
 | lane utilization | 53% | 51.7% at global placement (band 53 +- 1.5) | lane run 3, 44c75a9 |
@@ -59,9 +60,9 @@ matches the bit-exact reference model in all twelve testbench runs, and the
 sustained 8x8 workload reaches the locked goal of 96 cycles a candidate.
 
 The lane has been routed with no router violation, written to GDS and run
-through the whole sign-off. Its testbench, coverage, equivalence of the
-final and synthesized netlists, crossings, placement, grid, macros and
-constraint checks pass. The top's flow reaches global routing with no
+through the whole sign-off. Its testbench, gate-level runs, coverage,
+mutants, equivalence of the final and synthesized netlists, crossings,
+placement, grid, routing, DRC, LVS, macros and constraint checks pass. The top's flow reaches global routing with no
 overflow, and an ECO stage (`flow/lib/eco.tcl`) now runs on the routed
 database of each level before finishing.
 
@@ -72,26 +73,21 @@ Open items, each with its figure and cause in `runs/` and a row in
   against an estimate of 26,000), mostly the transform engines' input buffer
   and 32-wide registers. The lane outline is 268 um wide, not 90 um.
 - The routed lane misses setup by 60.8 ps and the slew limit on 314 pins,
-  before any ECO repair round. Its GDS lacks 23 router stubs that KLayout's
-  DEF reader joins away, and six DRC rules beyond a stock block's fail.
-- The ECO stage extracted the lane in its own session before writing the
-  database, which dropped the router's patch shapes: the routing check found
-  29,281 M2 min-area misses, and the DRC markers most likely come from the
-  same loss. The stage now extracts from a copy in a separate session.
+  since no ECO repair round has run on it yet.
 - The scan stitch gives nets and buffers bracketed names
   (`scan_out[0]_chain`), which the extracted SPEF escapes, so power and IR
   drop could not be analysed and 8 nets have no parasitics.
 - The rtl check could not pair 5,808 registers with the RTL, because small
   unpacked arrays of the transform core are named differently by synthesis
   and by the check. Declaring them packed needs the lane synthesized again.
-- The gate-level runs stopped at power-up, where the testbench judged
-  outputs before the first reset had acted. The testbench is fixed, and the
-  runs have not been repeated.
 - The scan outputs of lane 2 miss their budget at the top by about 247 ps.
   The lane's ECO sizes its outputs for 40 fF of top wire and holds its scan
   outputs to 302 ps (`flow/rdo_lane/eco.sdc`), and has not run yet.
-- The top has not been through detailed routing and sign-off, and flat
-  timing has not been run on final netlists.
+- The top has been routed with the final lane views, with 2 router
+  violations left and setup -95.5 ps extracted, at the dispatch's residual
+  registers and lane 2's scan ports (`runs/top-route-9.rst`). Its ECO, GDS
+  and sign-off have not finished, and flat timing has not been run on final
+  netlists.
 - One mutant at the top survives (`runs/coverage-1.rst`): a bit of an event
   counter's saturation compare, which needs 65,528 events on one counter.
 
