@@ -21,7 +21,7 @@ that cover them). Runs are recorded in [runs/](runs/README.rst).
 ## Targets and results
 
 Figures are from the runs named, on the commits given (up to commit 41a3941
-for the layout, 021c647 for CI). The lane has been routed to GDS and run
+for the layout, 94cddac for CI). The lane has been routed to GDS and run
 twice through the whole sign-off (`runs/lane-signoff-1.rst`). The second
 run's open items are timing, slew, the rtl check and the SPEF's names. The top has been through global routing with
 the lane views written after the lane's tree; its run with the final lane
