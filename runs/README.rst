@@ -25,6 +25,7 @@ lane-route-5      detailed route, GDS    f5a3b4a  -60.8       -1.77     +2.1    
 lane-signoff-1    sign-off, both modes   f5a3b4a  -60.8       -1.77     met     n/a       FAIL     DRC and LVS: see the record
 lane-signoff-2    sign-off, both modes   41a3941  -60.8       -1.77     +2.1    n/a       0        DRC and LVS pass; open: timing, slew, rtl, SPEF names
 top-route-9       detailed route         41a3941  -95.5       -0.26     +1.2    0         2        final lane views; ECO and GDS not finished
+lane-eco-6        ECO round, GDS, views  record   -258.7      not kept  +2.1    0         0      scan_out[3] vs eco.sdc; internal +5.1; slew open
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
 n/a: not applicable to the stage; n/r: not run yet. From lane-route-4 on the
@@ -34,3 +35,5 @@ on they are from extracted parasitics: the ECO stage's report, or the
 sign-off's own, without the flow's margins. The DRC column of lane-route-5
 is the detailed router's count. Records without a
 row: own-checks, flat-timing-dev and coverage-1 (checks and their trials).
+A commit of "record" means the flow of the commit that adds the run's
+record.

@@ -59,16 +59,51 @@ proc eco_snapshot {} {
   return [list $insts $nets]
 }
 
+# Nets that run over a hardened block, or from a port, have no rows along
+# their way: a buffer put on them lands far off once legalized (top run 9
+# lost 540 ps so). Those of a port or of a block named in ECO_CROSSING_BLOCKS
+# are left as routed.
+proc eco_crossing_nets { masters } {
+  set nets {}
+  foreach net [$::eco_block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set crossing [expr { [llength [$net getBTerms]] > 0 }]
+    foreach iterm [$net getITerms] {
+      if { [[[$iterm getInst] getMaster] getName] in $masters } {
+        set crossing 1
+      }
+    }
+    if { $crossing } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 proc eco_round { round } {
   remove_fillers
   global_route -start_incremental
   lassign [eco_snapshot] insts_before nets_before
+
+  set kept {}
+  if { [env_var_exists_and_non_empty ECO_CROSSING_BLOCKS] } {
+    set kept [eco_crossing_nets $::env(ECO_CROSSING_BLOCKS)]
+    foreach net $kept {
+      $net setDoNotTouch 1
+    }
+    utl::info FLW 953 "eco: [llength $kept] nets over blocks or from ports kept as routed"
+  }
 
   repair_design -verbose
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -max_iterations $::env(ECO_ITERATIONS) -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -max_iterations $::env(ECO_ITERATIONS) -verbose
+  foreach net $kept {
+    $net setDoNotTouch 0
+  }
 
   # New and changed cells are legalized around the others, which stay put.
   set changed {}
@@ -132,6 +167,78 @@ proc eco_round { round } {
   check_placement -verbose
 }
 
+# The scan stitch names its output buffers and nets after the ports
+# (scan_out[0]_buffer). Written to SPEF these come back escaped and match
+# nothing in the timing tool, so they lose their brackets here.
+set renamed 0
+foreach object [concat [$::eco_block getInsts] [$::eco_block getNets]] {
+  set name [$object getName]
+  if { [regexp {^[^/]*\[[0-9]+\]_(buffer|chain)$} $name] } {
+    $object rename [string map {[ _ ] ""} $name]
+    incr renamed
+  }
+}
+utl::info FLW 952 "eco: $renamed scan buffers and nets renamed without brackets"
+
+# Rounds without routing (ECO_ROUTING = 0) only swap a cell for another
+# threshold flavor of the same cell, with the same footprint and pins, so
+# the wires stay valid. The lane's detailed router needs over 40 GB, which
+# an ECO round with routing could not have beside anything else.
+proc eco_flavor { inst } {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> base flavor] } {
+    return 0
+  }
+  if { [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || [[$inst getMaster] isBlock] } {
+    return 0
+  }
+  if { [get_lib_cells -quiet */${base}SL] eq "" } {
+    return 0
+  }
+  replace_cell [get_cells [$inst getName]] ${base}SL
+  return 1
+}
+
+proc eco_flavor_round { round } {
+  # The global router follows every swap, and crashes unless started.
+  global_route -start_incremental
+
+  # Registers keep their flavor: a faster clock to output broke hold on a
+  # scan input in the first trial of this round.
+  set registers [all_registers]
+  set_dont_touch $registers
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap \
+    -max_iterations $::env(ECO_ITERATIONS) -verbose
+  unset_dont_touch $registers
+
+  # The driver of each net over the slew limit takes the fastest flavor.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [$::eco_block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if { $inst ne "NULL" && ![string match clk* [$inst getName]] } {
+        dict set drivers [$inst getName] $inst
+      }
+    }
+  }
+  set swapped 0
+  dict for {name inst} $drivers {
+    incr swapped [eco_flavor $inst]
+  }
+  utl::info FLW 954 "eco: $swapped of [dict size $drivers] drivers of slew misses swapped to SLVT"
+  global_route -end_incremental
+}
+
 eco_extract 5_4_eco_0
 if { [env_var_exists_and_non_empty ECO_SDC] } {
   source $::env(ECO_SDC)
@@ -145,8 +252,12 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   if { [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 } {
     break
   }
-  eco_round $round
-  eco_extract 5_4_eco_$round
+  if { [env_var_equals ECO_ROUTING 0] } {
+    eco_flavor_round $round
+  } else {
+    eco_round $round
+    eco_extract 5_4_eco_$round
+  }
   eco_report "after ECO round $round"
 }
 

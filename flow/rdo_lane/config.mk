@@ -98,6 +98,9 @@ export POST_DETAIL_ROUTE_TCL = flow/lib/supplies.tcl
 # (eco.sdc), bounded repair, incremental routing (flow/lib/eco.tcl).
 export ECO_SDC = flow/rdo_lane/eco.sdc
 export ECO_ITERATIONS = 500
-# Each round extracts the lane and runs the detailed router again. With no
-# round the stage only reports the routed lane from its extraction.
-export ECO_ROUNDS = 0
+# One round repairs the slew and setup misses that only the extraction
+# shows. It swaps threshold flavors only and leaves the wires as routed,
+# since the lane's detailed router took over 40 GB again in an ECO round
+# and was stopped for memory.
+export ECO_ROUNDS = 1
+export ECO_ROUTING = 0
