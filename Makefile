@@ -206,9 +206,9 @@ $(TOP)/place.done: $(TOP)/global_place.done
 	touch $@
 
 TOP_CTS_HASH = $(TOP_PLACE_HASH)$(call file_hash,flow/lib/clock.tcl flow/lib/clock_pre.tcl flow/lib/clock_balance.tcl flow/rdo_top/clock_pre.tcl flow/rdo_top/clock.tcl flow/rdo_top/flow_tree.sdc)$(call config_part,flow/rdo_top/config.mk,clock tree)
-TOP_ROUTE_HASH = $(TOP_CTS_HASH)$(call file_hash,flow/rdo_top/route_repair.tcl)$(call config_part,flow/rdo_top/config.mk,routing)
+TOP_ROUTE_HASH = $(TOP_CTS_HASH)$(call file_hash,flow/rdo_top/global_route.tcl flow/rdo_top/route_repair.tcl)$(call config_part,flow/rdo_top/config.mk,routing)
 TOP_ECO_HASH = $(TOP_ROUTE_HASH)$(call file_hash,flow/lib/eco.tcl)$(call config_part,flow/rdo_top/config.mk,eco)
-TOP_FINISH_HASH = $(TOP_ECO_HASH)$(call config_part,flow/rdo_top/config.mk,finishing)
+TOP_FINISH_HASH = $(TOP_ECO_HASH)$(call file_hash,flow/rdo_top/final.tcl)$(call config_part,flow/rdo_top/config.mk,finishing)
 
 $(TOP)/cts.hash: FORCE $(LANE_VIEWS)/done
 	$(call stamp,$@,$(TOP_CTS_HASH))

@@ -394,6 +394,15 @@ channel that leads up into T. Lane 2 is the far lane. T holds all top logic
 and the two winner macros in a column along its east edge, next to the level
 pins. Top nets cross the lanes on M6 and M7.
 
+No buffer can stand on a crossing, so the wire itself sets its delay. A
+residual wire runs 270 um over lane 3, and at the minimum M6 width of
+0.032 um it took 310 ps from the port and arrived with a slew of 900 ps (top
+run 9). The residual nets and every net on a lane's scan pins therefore
+carry a non-default rule of 0.16 um on M6 and M7, the next width that these
+layers allow, at a fifth of the resistance. Its first global routing (top
+run 10) congested at the residual pins and did not finish, so the set of nets
+and the spacing of the rule are still open (``runs/top-route-10.rst``).
+
 ========================  =============================================
 pins                      edge
 ========================  =============================================

@@ -83,8 +83,9 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
 # routing
-# layer adjustments again, for the global router's own session
-export PRE_GLOBAL_ROUTE_TCL = flow/rdo_top/fastroute.tcl
+# layer adjustments again, for the global router's own session, and wide
+# wires where residual and scan nets cross lanes
+export PRE_GLOBAL_ROUTE_TCL = flow/rdo_top/global_route.tcl
 # The stock repair after global routing is replaced by bounded passes.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/rdo_top/route_repair.tcl
@@ -97,3 +98,9 @@ export POST_DETAIL_ROUTE_TCL = flow/lib/supplies.tcl
 export ECO_SDC =
 export ECO_ITERATIONS = 500
 export ECO_ROUNDS = 1
+# nets over the lanes and from ports are left as routed
+export ECO_CROSSING_BLOCKS = rdo_lane
+
+# finishing
+# notch obstructions and the upper layers' resistance for the final report
+export PRE_FINAL_REPORT_TCL = flow/rdo_top/final.tcl
