@@ -27,6 +27,7 @@ lane-signoff-2    sign-off, both modes   41a3941  -60.8       -1.77     +2.1    
 top-route-9       detailed route         41a3941  -95.5       -0.26     +1.2    0         2        final lane views; ECO and GDS not finished
 lane-eco-6        ECO round, GDS, views  record   -258.7      not kept  +2.1    0         0      scan_out[3] vs eco.sdc; internal +5.1; slew open
 top-route-10      global route, stopped  record   n/r         n/r       n/r     n/r       n/r    wide crossing rule; congested at res_ pins
+lane-synth-7      synthesis, lane, top   record   n/a         n/a       n/a     n/a       n/a    lane 130,306 cells, top 14,312; arrays as flops
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
 n/a: not applicable to the stage; n/r: not run yet. From lane-route-4 on the

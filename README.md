@@ -20,22 +20,25 @@ that cover them). Runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures are from the runs named, on the commits given (up to commit 41a3941
-for the layout, 94cddac for CI). The lane has been routed to GDS and run
-twice through the whole sign-off (`runs/lane-signoff-1.rst`). The second
-run's open items are timing, slew, the rtl check and the SPEF's names. The top has been through global routing with
-the lane views written after the lane's tree; its run with the final lane
-views has not finished. The block is not signed off.
+Figures are from the runs named, on the commits given (up to the commit
+that adds `runs/lane-synth-7.rst` for synthesis and the layout, 94cddac for
+CI; a run's commit of "record" is the commit that adds its record). The lane
+has been routed to GDS and run twice through the whole sign-off
+(`runs/lane-signoff-1.rst`), and once through an ECO round
+(`runs/lane-eco-6.rst`). The top has been detailed-routed with the final
+lane views (`runs/top-route-9.rst`), but not finished or signed off. Since
+then the synthesis has changed (`runs/lane-synth-7.rst`), so both levels
+must be laid out again. The block is not signed off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | 8x8 candidates per lane | 96 cycles at MULTIPLIERS = 4 | 96 cycles (`FIGURE cycles_per_8x8`) | bench `+test=workload`, 6ea8b08 |
 | candidate bus | 8 beats per 8x8 | 8 beats, 8 cycles | bench `+test=workload`, 6ea8b08 |
-| lane cells | about 26,000, ceiling 52,000 | 127,053 at synthesis, 142,861 routed (missed) | lane runs 3 and 5 |
-| top cells of its own | about 12,000, ceiling 24,000 | 14,359 at synthesis, 15,434 placed | top runs 3 and 8 |
+| lane cells | about 26,000, ceiling 52,000 | 130,306 at synthesis (127,053 before the array mapping), 142,861 routed (missed) | lane synthesis 7; lane runs 3 and 5 |
+| top cells of its own | about 12,000, ceiling 24,000 | 14,312 at synthesis, 15,434 placed (earlier synthesis) | lane synthesis 7; top run 8 |
 | placed setup at SS, 909 ps | WNS no worse than -45 ps | lane -7.2 ps; top -67.1 ps on three lane 2 scan ports (missed) | lane run 3, 44c75a9; top run 3, 0cec87a |
-| setup and hold, routed lane (sign-off) | met at SS and FF, 5% OCV | setup -60.8 ps at SS (117 endpoints), hold met (missed) | `runs/lane-signoff-1.rst`, f5a3b4a |
-| slew, routed lane (sign-off) | 320 ps at SS | 314 pins over, worst 405.5 ps (missed) | `runs/lane-signoff-1.rst`, f5a3b4a |
+| setup and hold, routed lane (sign-off) | met at SS and FF, 5% OCV | setup -60.8 ps at SS (117 endpoints), hold met (missed); after one ECO flavor round internal +5.1 ps, `scan_out[3]` -258.7 ps against the ECO's 580 ps budget (ECO report, not sign-off) | `runs/lane-signoff-1.rst`, f5a3b4a; `runs/lane-eco-6.rst` |
+| slew, routed lane (sign-off) | 320 ps at SS | 314 pins over, worst 405.5 ps (missed); 436 ps after the ECO round | `runs/lane-signoff-1.rst`, f5a3b4a; `runs/lane-eco-6.rst` |
 | top after global route (flow) | met | setup -246.8 ps on lane 2 scan outputs, hold -8.9 ps | top run 8, a35ac46 |
 | top routed, extracted (ECO stage report) | met | setup -95.5 ps, hold +1.2 ps, 2 router violations | top run 9, 41a3941 |
 | lane detailed route | no violation | 0 violations after 22 iterations, 4 h 06 min | lane run 5, f5a3b4a |
@@ -69,24 +72,36 @@ database of each level before finishing.
 Open items, each with its figure and cause in `runs/` and a row in
 `signoff/pending`:
 
-- The lane is five times the planned size (127,053 cells at synthesis
+- The lane is five times the planned size (130,306 cells at synthesis
   against an estimate of 26,000), mostly the transform engines' input buffer
   and 32-wide registers. The lane outline is 268 um wide, not 90 um.
-- The routed lane misses setup by 60.8 ps and the slew limit on 314 pins,
-  since no ECO repair round has run on it yet.
-- The scan stitch gives nets and buffers bracketed names
+- The routed lane missed setup by 60.8 ps and the slew limit on 314 pins in
+  its sign-off. One ECO round of threshold swaps met every internal endpoint
+  (+5.1 ps) but left slews of up to 436 ps, which need buffers and so
+  routing; an ECO round with detailed routing needs over 40 GB on the lane
+  (`runs/lane-eco-6.rst`).
+- Lane 3's scan output `scan_out[3]` reads -258.7 ps against the ECO's
+  580 ps output delay (`flow/rdo_lane/eco.sdc`); against the sign-off's
+  300 ps budget this is estimated at about +21 ps, not yet run.
+- The scan stitch gave nets and buffers bracketed names
   (`scan_out[0]_chain`), which the extracted SPEF escapes, so power and IR
-  drop could not be analysed and 8 nets have no parasitics.
-- The rtl check could not pair 5,808 registers with the RTL, because small
-  unpacked arrays of the transform core are named differently by synthesis
-  and by the check. Declaring them packed needs the lane synthesized again.
-- The scan outputs of lane 2 miss their budget at the top by about 247 ps.
-  The lane's ECO sizes its outputs for 40 fF of top wire and holds its scan
-  outputs to 302 ps (`flow/rdo_lane/eco.sdc`), and has not run yet.
+  drop could not be analysed. The ECO stage now renames them before
+  extraction; the sign-off has not run again on such a database.
+- The rtl check could not pair 5,808 registers with the RTL, because
+  synthesis read small unpacked arrays as memories and renamed them.
+  Synthesis now maps arrays to flops on entry (`runs/lane-synth-7.rst`); a
+  trial netlist passed the check alone, but the lane has not been laid out
+  again from it.
+- The lane's global routing now keeps half of M2 free and more of M5
+  (`flow/rdo_lane/global_route.tcl`), to shorten the detailed routing of
+  4 h 06 min and 43.9 GB seen in lane run 5. This setting has not been
+  judged in a run yet.
 - The top has been routed with the final lane views, with 2 router
   violations left and setup -95.5 ps extracted, at the dispatch's residual
-  registers and lane 2's scan ports (`runs/top-route-9.rst`). Its ECO, GDS
-  and sign-off have not finished, and flat timing has not been run on final
+  registers and lane 2's scan ports (`runs/top-route-9.rst`). A wide rule for
+  the residual and scan wires over the lanes congested its next global
+  routing, which did not finish (`runs/top-route-10.rst`). Its ECO, GDS and
+  sign-off have not finished, and flat timing has not been run on final
   netlists.
 - One mutant at the top survives (`runs/coverage-1.rst`): a bit of an event
   counter's saturation compare, which needs 65,528 events on one counter.
