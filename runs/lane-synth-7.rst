@@ -46,6 +46,19 @@ top's own synthesis gives 14,312 cells (from 14,359), 2,986 flops and 50
 clock gates, and three top flops that had no RTL name now have one. The
 cost-path check passes on the two new netlists.
 
+Outline
+-------
+
+The lane's outline is set from the synthesized cell area and the growth
+expected at global placement (``LANE_CELL_GROWTH``). With the new netlist
+and the old growth of 1.01 the lane came out 273.0 x 142.6 um and global
+placement filled 51.4% of the core (19,547 of 38,029 um2 with taps and
+macros), outside the band of 53 +- 1.5% that ``scripts/check_floorplan.py``
+holds (CI, clean clone of commit 002d62b). The scan netlist's cells
+(17,057 um2 at the floorplan) had shrunk to about 16,648 um2 at global
+placement, a factor of 0.976, since placement removes the buffers that the
+array mapping leaves in the netlist. ``LANE_CELL_GROWTH`` is now 0.976.
+
 Not done yet
 ------------
 

@@ -53,9 +53,11 @@ export PDN_TCL = flow/rdo_lane/pdn.tcl
 export LANE_HEIGHT = 142.56
 # The specification's 53% is held at global placement. Port buffers, ties
 # and timing-driven repair grew the lane's scan netlist by about 1% there
-# (runs/lane-place-1.rst), where a small stand-in had grown by 12%.
+# (runs/lane-place-1.rst). Since arrays are mapped to flops on entry, the
+# synthesized netlist carries buffers that placement removes, and its cells
+# come to 2.4% less at global placement (runs/lane-synth-7.rst).
 export LANE_UTILIZATION = 53
-export LANE_CELL_GROWTH = 1.01
+export LANE_CELL_GROWTH = 0.976
 export LANE_CORE_MARGIN = 1.08
 export LANE_MACRO_GAP = 1.08
 # upper part of the west edge, for ports and intake
