@@ -28,6 +28,7 @@ top-route-9       detailed route         41a3941  -95.5       -0.26     +1.2    
 lane-eco-6        ECO round, GDS, views  record   -258.7      not kept  +2.1    0         0      scan_out[3] vs eco.sdc; internal +5.1; slew open
 top-route-10      global route, stopped  record   n/r         n/r       n/r     n/r       n/r    wide crossing rule; congested at res_ pins
 lane-synth-7      synthesis, lane, top   record   n/a         n/a       n/a     n/a       n/a    lane 130,306 cells, top 14,312; arrays as flops
+lane-route-8      global route, stopped  002d62b  n/r         n/r       n/r     overflow  n/r    M2 held back 0.50: 85 min, overflow kept
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
 n/a: not applicable to the stage; n/r: not run yet. From lane-route-4 on the

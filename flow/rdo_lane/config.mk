@@ -91,8 +91,6 @@ export SETUP_SLACK_MARGIN = 5
 # routing
 # The stock repair after global routing is replaced by bounded passes.
 export SKIP_INCREMENTAL_REPAIR = 1
-# less of M2 and more of M5 for global routing
-export PRE_GLOBAL_ROUTE_TCL = flow/rdo_lane/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/lib/route_repair.tcl
 export ROUTE_REPAIR_ITERATIONS = 1500
 export POST_DETAIL_ROUTE_TCL = flow/lib/supplies.tcl

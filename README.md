@@ -74,7 +74,7 @@ Open items, each with its figure and cause in `runs/` and a row in
 
 - The lane is five times the planned size (130,306 cells at synthesis
   against an estimate of 26,000), mostly the transform engines' input buffer
-  and 32-wide registers. The lane outline is 268 um wide, not 90 um.
+  and 32-wide registers. The lane outline is about 265 um wide, not 90 um.
 - The routed lane missed setup by 60.8 ps and the slew limit on 314 pins in
   its sign-off. One ECO round of threshold swaps met every internal endpoint
   (+5.1 ps) but left slews of up to 436 ps, which need buffers and so
@@ -92,10 +92,10 @@ Open items, each with its figure and cause in `runs/` and a row in
   Synthesis now maps arrays to flops on entry (`runs/lane-synth-7.rst`); a
   trial netlist passed the check alone, but the lane has not been laid out
   again from it.
-- The lane's global routing now keeps half of M2 free and more of M5
-  (`flow/rdo_lane/global_route.tcl`), to shorten the detailed routing of
-  4 h 06 min and 43.9 GB seen in lane run 5. This setting has not been
-  judged in a run yet.
+- The lane's detailed routing took 4 h 06 min and 43.9 GB in lane run 5,
+  mostly on M2. Holding back half of M2 in global routing left overflow
+  after 85 minutes (`runs/lane-route-8.rst`), so the lane routes with the
+  platform's adjustments again; a smaller step is still to be tried.
 - The top has been routed with the final lane views, with 2 router
   violations left and setup -95.5 ps extracted, at the dispatch's residual
   registers and lane 2's scan ports (`runs/top-route-9.rst`). A wide rule for
