@@ -5,7 +5,14 @@
 # improving. Here each repair has an iteration limit, and what is left goes
 # to the routed database's ECO.
 estimate_parasitics -global_routing
-repair_design -verbose
+# Extraction read slews up to 27% over the limit that the global-route
+# estimate had met (lane run 5), so the design repair may keep a margin
+# under the limit.
+set slew_margin 0
+if { [env_var_exists_and_non_empty ROUTE_SLEW_MARGIN] } {
+  set slew_margin $::env(ROUTE_SLEW_MARGIN)
+}
+repair_design -slew_margin $slew_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -93,6 +93,10 @@ export SETUP_SLACK_MARGIN = 5
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/lib/route_repair.tcl
 export ROUTE_REPAIR_ITERATIONS = 1500
+# In lane run 5 the global-route repair left every slew under the 320 ps
+# limit, and the extracted lane read up to 405 ps (314 pins over): repair
+# aims 25% under the limit.
+export ROUTE_SLEW_MARGIN = 25
 export POST_DETAIL_ROUTE_TCL = flow/lib/supplies.tcl
 
 # eco

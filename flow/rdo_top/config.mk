@@ -86,6 +86,10 @@ export SETUP_SLACK_MARGIN = 5
 # layer adjustments again, for the global router's own session, and wide
 # wires where residual and scan nets cross lanes
 export PRE_GLOBAL_ROUTE_TCL = flow/rdo_top/global_route.tcl
+# A residual or scan net takes the wide rule when its pins span this far
+# (um, x plus y). Left empty: with 165 nets on the rule, global routing
+# stopped on GRT-0228, an edge usage past its limit (top run 11).
+export CROSSING_MIN_SPAN =
 # The stock repair after global routing is replaced by bounded passes.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/rdo_top/route_repair.tcl

@@ -30,8 +30,54 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set rule [$block findNonDefaultRule crossing]
-foreach net [lsort -unique $wide] {
-  $net setNonDefaultRule $rule
+# Only the long crossings take the rule. In top run 10 all 186 residual and
+# scan nets took it, and the wide wires (five M6 tracks each with their
+# spacing) congested the residual pins, where most nets are short.
+if { [env_var_exists_and_non_empty CROSSING_MIN_SPAN] } {
+  set min_span [expr { $::env(CROSSING_MIN_SPAN) * [$block getDbUnitsPerMicron] }]
+} else {
+  set min_span -1
 }
-utl::info FLW 940 "[llength [lsort -unique $wide]] residual and scan nets route wide"
+proc net_span { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if { [llength $xs] < 2 } {
+    return 0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr { [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] }]
+}
+set rule [$block findNonDefaultRule crossing]
+set count 0
+set candidates [lsort -unique $wide]
+foreach net $candidates {
+  if { $min_span >= 0 && [net_span $net] >= $min_span } {
+    $net setNonDefaultRule $rule
+    incr count
+  }
+}
+set spans {}
+foreach net $candidates {
+  lappend spans [expr { [net_span $net] / [$block getDbUnitsPerMicron] }]
+}
+foreach step {50 100 150 200 250 300} {
+  set n 0
+  foreach span $spans {
+    if { $span >= $step } {
+      incr n
+    }
+  }
+  utl::info FLW 941 "nets spanning $step um or more: $n"
+}
+utl::info FLW 940 "$count of [llength $candidates] residual and scan nets route wide"

@@ -21,7 +21,7 @@ that cover them). Runs are recorded in [runs/](runs/README.rst).
 ## Targets and results
 
 Figures are from the runs named, on the commits given (up to the commit
-that adds `runs/lane-synth-7.rst` for synthesis and the layout, 94cddac for
+that adds `runs/lane-synth-7.rst` for synthesis and the layout, 1d459dd for
 CI; a run's commit of "record" is the commit that adds its record). The lane
 has been routed to GDS and run twice through the whole sign-off
 (`runs/lane-signoff-1.rst`), and once through an ECO round
