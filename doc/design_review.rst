@@ -94,7 +94,8 @@ Serious findings
        it1).
      - ``scripts/check_floorplan.py`` in CI holds every macro's pin edge
        to face rows. Lane global route ended with no overflow
-       (``runs/lane-route-4.rst``) and detailed routing with no violation
+       (``runs/lane-route-4.rst``, and again with the array-mapped netlist
+       in ``runs/lane-route-9.rst``) and detailed routing with no violation
        (``runs/lane-route-5.rst``).
 
 Lesser findings

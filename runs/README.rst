@@ -29,6 +29,9 @@ lane-eco-6        ECO round, GDS, views  record   -258.7      not kept  +2.1    
 top-route-10      global route, stopped  record   n/r         n/r       n/r     n/r       n/r    wide crossing rule; congested at res_ pins
 lane-synth-7      synthesis, lane, top   record   n/a         n/a       n/a     n/a       n/a    lane 130,306 cells, top 14,312; arrays as flops
 lane-route-8      global route, stopped  002d62b  n/r         n/r       n/r     overflow  n/r    M2 held back 0.50: 85 min, overflow kept
+lane-route-9      global route           13dbe42  +4.7        0.0       +2.4    0         n/r    125,262 cells placed, 53.0%; detailed route stopped
+top-route-11      global route           record   -229.9      -0.83     -3.7    0         n/r    wide rule stopped global routing (GRT-0228)
+top-route-12      global route           record   -265.6      -3.74     -9.9    0         n/r    lanes blocked to their outline; reverted
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
 n/a: not applicable to the stage; n/r: not run yet. From lane-route-4 on the

@@ -20,34 +20,38 @@ that cover them). Runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures are from the runs named, on the commits given (up to the commit
-that adds `runs/lane-synth-7.rst` for synthesis and the layout, 1d459dd for
-CI; a run's commit of "record" is the commit that adds its record). The lane
+Figures are from the runs named, on the commits given (13dbe42 for CI; a
+run's commit of "record" is the commit that adds its record). The lane
 has been routed to GDS and run twice through the whole sign-off
 (`runs/lane-signoff-1.rst`), and once through an ECO round
-(`runs/lane-eco-6.rst`). The top has been detailed-routed with the final
-lane views (`runs/top-route-9.rst`), but not finished or signed off. Since
-then the synthesis has changed (`runs/lane-synth-7.rst`), so both levels
-must be laid out again. The block is not signed off.
+(`runs/lane-eco-6.rst`), all before synthesis mapped arrays to flops
+(`runs/lane-synth-7.rst`). From that synthesis the lane has been laid out
+again to global routing with no overflow and timing met
+(`runs/lane-route-9.rst`); its detailed routing has not finished. The top
+has been detailed-routed with the final lane views of the earlier netlist
+(`runs/top-route-9.rst`), and taken to global routing again with views after
+the new lane's tree (`runs/top-route-11.rst`), but not finished or signed
+off. The block is not signed off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | 8x8 candidates per lane | 96 cycles at MULTIPLIERS = 4 | 96 cycles (`FIGURE cycles_per_8x8`) | bench `+test=workload`, 6ea8b08 |
 | candidate bus | 8 beats per 8x8 | 8 beats, 8 cycles | bench `+test=workload`, 6ea8b08 |
-| lane cells | about 26,000, ceiling 52,000 | 130,306 at synthesis (127,053 before the array mapping), 142,861 routed (missed) | lane synthesis 7; lane runs 3 and 5 |
-| top cells of its own | about 12,000, ceiling 24,000 | 14,312 at synthesis, 15,434 placed (earlier synthesis) | lane synthesis 7; top run 8 |
+| lane cells | about 26,000, ceiling 52,000 | 130,306 at synthesis (127,053 before the array mapping), 125,262 placed, 142,861 routed before the array mapping (missed) | lane synthesis 7; lane runs 9 and 5 |
+| top cells of its own | about 12,000, ceiling 24,000 | 14,312 at synthesis, 15,229 placed | lane synthesis 7; top run 11 |
 | placed setup at SS, 909 ps | WNS no worse than -45 ps | lane -7.2 ps; top -67.1 ps on three lane 2 scan ports (missed) | lane run 3, 44c75a9; top run 3, 0cec87a |
 | setup and hold, routed lane (sign-off) | met at SS and FF, 5% OCV | setup -60.8 ps at SS (117 endpoints), hold met (missed); after one ECO flavor round internal +5.1 ps, `scan_out[3]` -258.7 ps against the ECO's 580 ps budget (ECO report, not sign-off) | `runs/lane-signoff-1.rst`, f5a3b4a; `runs/lane-eco-6.rst` |
 | slew, routed lane (sign-off) | 320 ps at SS | 314 pins over, worst 405.5 ps (missed); 436 ps after the ECO round | `runs/lane-signoff-1.rst`, f5a3b4a; `runs/lane-eco-6.rst` |
-| top after global route (flow) | met | setup -246.8 ps on lane 2 scan outputs, hold -8.9 ps | top run 8, a35ac46 |
+| lane after global route (flow) | met | setup +4.7 ps, hold +2.4 ps, no overflow (array-mapped netlist) | lane run 9, 13dbe42 |
+| top after global route (flow) | met | setup -229.9 ps at the dispatch's residual registers and lane 2's scan inputs, hold -3.7 ps (missed) | top run 11, record |
 | top routed, extracted (ECO stage report) | met | setup -95.5 ps, hold +1.2 ps, 2 router violations | top run 9, 41a3941 |
 | lane detailed route | no violation | 0 violations after 22 iterations, 4 h 06 min | lane run 5, f5a3b4a |
 | lane DRC and LVS | no class of error beyond a stock block's | no rule beyond the stock set (81 of 405 windows), GDS and database agree | `runs/lane-signoff-1.rst`, second run, 41a3941 |
 | lane clock tree | port registers within 30 ps of the mean, slew 60 ps at TT | -15.8 to +29.7 ps at SS, insertion 301 ps, slew 30.0 ps at TT (global route) | lane run 4, `scripts/clock_tree.tcl` |
 | cost path | within 5 cycles | 3 register stages and a 2-cycle grant wait: 5 | `scripts/cost_path.py`, 0cec87a |
-| lane utilization | 53% | 51.7% at global placement (band 53 +- 1.5) | lane run 3, 44c75a9 |
+| lane utilization | 53% | 53.0% of 36,877 um2 at global placement (band 53 +- 1.5) | lane run 9, 13dbe42 |
 | plain channels | at most 12 um | 10.37 and 10.80 um, no rows | top runs 2 to 8 |
-| SLVT share | at most 35% of cells | lane 13.9% routed, top 15.4% at placement | lane run 5, top run 3 |
+| SLVT share | at most 35% of cells | lane 15.8% placed (run 9), 13.9% routed (run 5); top 16.3% placed (run 11) | lane runs 9 and 5, top run 11 |
 | scan | every register a scan flop, every chain shifts | lane 15,497 scan flops in 4 chains; all 4 lane and 18 top chains shift (placed databases) | `scripts/scan_shift.py`, lane run 3, top run 2 |
 | four-state reset | no control output unknown after reset | none (Icarus, 1,484 cycles) | `scripts/xcheck.py` |
 | coverage | 90% of lines and branches | top 99.90% and 99.27%, lane 99.86% and 98.96%; lane PASS again in its sign-off run | `signoff --only coverage`, 6ea8b08; `runs/lane-signoff-1.rst` |
@@ -90,19 +94,25 @@ Open items, each with its figure and cause in `runs/` and a row in
 - The rtl check could not pair 5,808 registers with the RTL, because
   synthesis read small unpacked arrays as memories and renamed them.
   Synthesis now maps arrays to flops on entry (`runs/lane-synth-7.rst`); a
-  trial netlist passed the check alone, but the lane has not been laid out
-  again from it.
+  trial netlist passed the check alone, and the lane has been laid out again
+  from it to global routing, but not yet routed or signed off.
 - The lane's detailed routing took 4 h 06 min and 43.9 GB in lane run 5,
-  mostly on M2. Holding back half of M2 in global routing left overflow
-  after 85 minutes (`runs/lane-route-8.rst`), so the lane routes with the
-  platform's adjustments again; a smaller step is still to be tried.
-- The top has been routed with the final lane views, with 2 router
-  violations left and setup -95.5 ps extracted, at the dispatch's residual
-  registers and lane 2's scan ports (`runs/top-route-9.rst`). A wide rule for
-  the residual and scan wires over the lanes congested its next global
-  routing, which did not finish (`runs/top-route-10.rst`). Its ECO, GDS and
-  sign-off have not finished, and flat timing has not been run on final
-  netlists.
+  mostly on M2. With the new netlist its first iteration took 1 h 10 min
+  and left 62,138 violations, two thirds on M2, while M5 carries 3% of the
+  wire (`runs/lane-route-9.rst`). Holding back half of M2 in global routing
+  left overflow (`runs/lane-route-8.rst`); a smaller step, set before
+  global routing, is still to be tried.
+- The top misses setup on its long crossings: -229.9 ps at global routing
+  (`runs/top-route-11.rst`) and -95.5 ps extracted with the earlier lane
+  (`runs/top-route-9.rst`), at the dispatch's residual registers and lane
+  2's scan inputs. Each wire crosses about 270 um of a lane, since the
+  lanes are three times the planned width, and the plain channels hold no
+  repeater. Spread residual pins, a wide rule on every crossing and a wide
+  rule on the long ones (in global routing it stopped the router on
+  GRT-0228) all missed, and blocking the lanes' edge strips made it worse
+  (`runs/top-route-12.rst`). A later clock on the residual registers is
+  the candidate left. The top's ECO, GDS and sign-off have not run, and
+  flat timing has not been run on final netlists.
 - One mutant at the top survives (`runs/coverage-1.rst`): a bit of an event
   counter's saturation compare, which needs 65,528 events on one counter.
 
