@@ -85,10 +85,15 @@ database with its remaining violations is written for a later
 ``detailed_route`` to continue from. That run was still going when this
 record was written.
 
-M5 carries 3% of the wire and M2 holds most of the violations. The next
-global routing should hold back part of M2 through ``PRE_GLOBAL_ROUTE_TCL``
-(at most 0.35, since 0.50 overflowed in lane run 8) and be judged by its
-layer use before the detailed router starts.
+M5 carries 3% of the wire and M2 holds most of the violations. The layout
+picture (``doc/images/lane_placed.png``, drawn from ``5_1_grt.odb``) shows
+why the cells crowd: global placement packed them to its target density of
+0.62 (0.60 raised by timing-driven repair) against a utilization of 53%, and
+left open patches, the largest about 70 x 20 um at the south-west corner.
+The next attempt should lower the target density toward the utilization and
+hold back part of M2 through ``PRE_GLOBAL_ROUTE_TCL`` (at most 0.35, since
+0.50 overflowed in lane run 8), and be judged by its layer use at global
+routing before the detailed router starts.
 
 Not done in this run
 --------------------

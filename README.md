@@ -10,7 +10,7 @@ placed four times in the L-shaped top (`rdo_top`).
 
 ![The top after its clock tree: four lanes in an L, the top region and its two winner macros](doc/images/top_placed.png)
 
-*The top after its clock tree in run 4 (attempt e, flow of commit 6be396c), 824.3 x 295.9 um with the notch cut away: lanes 0, 1 and 2 along the bottom, lane 3 and the top region above, the winner macros along the notch. Drawn by `scripts/layout_picture.py`. The placed lane of run 3 (commit 44c75a9) is in [doc/images/lane_placed.png](doc/images/lane_placed.png).*
+*The top after its clock tree in run 4 (attempt e, flow of commit 6be396c), 824.3 x 295.9 um with the notch cut away: lanes 0, 1 and 2 along the bottom, lane 3 and the top region above, the winner macros along the notch. Drawn by `scripts/layout_picture.py`. The lane of run 9 after global routing (commit 13dbe42), 264.8 x 142.6 um, is in [doc/images/lane_placed.png](doc/images/lane_placed.png).*
 
 The design is described in [doc/specification.rst](doc/specification.rst)
 (the specification, with its floorplan and clocking),
