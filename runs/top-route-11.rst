@@ -97,7 +97,7 @@ Three attempts at the long crossings have now missed: spreading the
 residual pins (run 5), the wide rule on every crossing (run 10) and on the
 long ones (this run, in global and in detailed routing). Each crossing runs
 about 270 um over a lane, and the plain channels hold no repeater. What is
-left is in the clock: the residual inputs are timed from the registers' mean
-arrival, which lies about 115 ps after the dispatch registers' own (top run
-12), so a later clock on those registers would give the wires that time
-from the stage behind them.
+left is in the clock: the residual inputs lose about 115 ps between the
+reference register's late arrival and the dispatch registers' early one
+(top run 12), so a later clock on those registers, or a shorter lane tree,
+would give the wires that time.

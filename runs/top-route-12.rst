@@ -40,8 +40,15 @@ path:
    slack                                      -275.1
 
 The port's wire carries 68.9 fF and takes 430.6 ps before its first buffer,
-which stands in T. The input delay is counted from the registers' mean
-arrival (843.5 ps), while the dispatch registers are clocked at 728.3 ps.
+which stands in T. The input delay is counted from the reference register
+that ``at_mean_arrival`` picks among the top's own registers, whose late
+arrival is 843.5 ps, while the dispatch register's early arrival is 728.3
+ps. The report credits no clock reconvergence between the two, so the 5%
+derates on about 800 ps of clock latency take some 80 ps from every input
+path, and the dispatch registers sitting about 30 ps ahead of the mean take
+the rest. The top's clock latency is that long because its tree is delayed
+to the lanes' registers; a shorter lane tree or a later clock on the
+residual registers would give these paths the time back.
 
 Decision: the change was reverted. The abstract's obstructions already cover
 every shape of the lane (the occupied area, bloated), so wires in the strip

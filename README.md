@@ -110,8 +110,9 @@ Open items, each with its figure and cause in `runs/` and a row in
   repeater. Spread residual pins, a wide rule on every crossing and a wide
   rule on the long ones (in global routing it stopped the router on
   GRT-0228) all missed, and blocking the lanes' edge strips made it worse
-  (`runs/top-route-12.rst`). A later clock on the residual registers is
-  the candidate left. The top's ECO, GDS and sign-off have not run, and
+  (`runs/top-route-12.rst`). The residual paths also lose about 115 ps to
+  the 5% derates on the top's 800 ps clock latency, so a shorter lane tree
+  or a later clock on the residual registers are the candidates left. The top's ECO, GDS and sign-off have not run, and
   flat timing has not been run on final netlists.
 - One mutant at the top survives (`runs/coverage-1.rst`): a bit of an event
   counter's saturation compare, which needs 65,528 events on one counter.
