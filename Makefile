@@ -115,7 +115,7 @@ endif
 LANE_cts_HASH = $(LANE_CTS_HASH)
 LANE_finish_HASH = $(LANE_FINISH_HASH)
 LANE_CTS_HASH = $(LANE_PLACE_HASH)$(call file_hash,flow/lib/clock.tcl flow/lib/clock_pre.tcl flow/lib/clock_post.tcl flow/rdo_lane/flow_tree.sdc)$(call config_part,flow/rdo_lane/config.mk,clock tree)
-LANE_ROUTE_HASH = $(LANE_CTS_HASH)$(call file_hash,flow/lib/route_repair.tcl)$(call config_part,flow/rdo_lane/config.mk,routing)
+LANE_ROUTE_HASH = $(LANE_CTS_HASH)$(call file_hash,flow/lib/route_repair.tcl flow/rdo_lane/global_route.tcl)$(call config_part,flow/rdo_lane/config.mk,routing)
 LANE_ECO_HASH = $(LANE_ROUTE_HASH)$(call file_hash,flow/lib/eco.tcl flow/rdo_lane/eco.sdc)$(call config_part,flow/rdo_lane/config.mk,eco)
 LANE_FINISH_HASH = $(LANE_ECO_HASH)$(call config_part,flow/rdo_lane/config.mk,finishing)
 

@@ -69,6 +69,10 @@ export MACRO_ROWS_HALO_Y = 2
 export MAX_ROUTING_LAYER = M5
 
 # placement
+# Run 9 placed at the platform's target density of 0.60 (0.62 after timing
+# repair) against a utilization of 53%, which packed the cells and left open
+# patches of up to 70 x 20 um. A target near the utilization spreads them.
+export PLACE_DENSITY = 0.56
 # chains stitched in placement order, supplies joined after each stage
 export POST_GLOBAL_PLACE_TCL = flow/rdo_lane/chains.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/supplies.tcl
@@ -89,6 +93,8 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
 # routing
+# M2 held back further than the platform's 0.25
+export PRE_GLOBAL_ROUTE_TCL = flow/rdo_lane/global_route.tcl
 # The stock repair after global routing is replaced by bounded passes.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/lib/route_repair.tcl
