@@ -83,7 +83,7 @@ export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 # it. Timing repair runs in the hook, once the SDC has been read again with
 # the port budgets counted from the tree's mean arrival.
 export PRE_CTS_TCL = flow/lib/clock_pre.tcl
-export POST_CTS_TCL = flow/lib/clock_post.tcl
+export POST_CTS_TCL = flow/rdo_lane/clock_post.tcl
 export FLOW_SDC = flow/rdo_lane/flow_tree.sdc
 export SKIP_REPORT_METRICS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
