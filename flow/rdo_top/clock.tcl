@@ -5,6 +5,7 @@ clock_attach_macros
 
 set ::clock_tree_built 1
 source $::env(FLOW_LIB)/clock_balance.tcl
+source flow/rdo_top/clock_inputs.tcl
 
 # The port budgets count from the registers' mean clock arrival, which
 # exists only now, so the SDC is read again with the tree built.
