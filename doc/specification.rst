@@ -487,6 +487,27 @@ global routing 60 ps later than balanced (``runs/top-route-5.rst``).
 Every register is a scan flop, and clock gates are ICG cells inserted in
 synthesis on enable groups with their test enable on ``scan_en``.
 
+A lane's chains are stitched in placement order after global placement, and
+stitched again once its tree is built, one leaf clock net after another
+(``flow/lib/scan_leaf.tcl``). Registers on one leaf share a clock edge, so a
+link sees clock skew only where one leaf's registers end and the next
+leaf's begin. Stitched in placement order alone, most links joined two
+leaves, and the tree step needed 13,646 hold buffers on the same placement
+that needed 3,634 once restitched (lane run 10). Each chain takes a
+horizontal stripe of leaves and snakes over an even number of bands in it,
+so that it starts and ends at the west edge, below the port window, and its
+``scan_in`` and ``scan_out`` wires stay short.
+
+The dispatch registers that take the residuals are clocked later than the
+top's other registers (``flow/rdo_top/clock_inputs.tcl``). The residuals'
+input delay counts from the mean arrival at its late derate, and these
+registers capture at their early derate, which costs about 5% of 800 ps on
+each side. Their wires cross lane 3 with no row for a repeater, so the time
+is taken from the clock instead. Delay buffers go ahead of their 29 leaf
+nets until they arrive at 1.05 / 0.95 times the mean at SS (about 800 ps
+against 724 ps in top run 13). They launch only into the dispatch's skid
+and intake logic in T, which has the slack.
+
 Port budgets
 ------------
 

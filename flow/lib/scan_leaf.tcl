@@ -23,14 +23,15 @@ proc scan_chain_input { name } {
   return $net
 }
 
-# leaf clock nets in placement order, and each net's registers in
-# placement order within it
-proc scan_leaf_order { flops band } {
+# Registers by leaf clock net, shared out over the chains. Each chain takes
+# a horizontal stripe of leaves, from the top down, and snakes over an even
+# number of bands in it from its west end, so that it starts and ends on the
+# west side, where the ports are.
+proc scan_leaf_chains { flops parts band } {
   set groups {}
   foreach flop $flops {
     dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
   }
-  set band_dbu [expr { round($band * [[scan_block] getDbUnitsPerMicron]) }]
   set keyed {}
   dict for {net members} $groups {
     set sum_x 0
@@ -40,23 +41,55 @@ proc scan_leaf_order { flops band } {
       incr sum_x $x
       incr sum_y $y
     }
-    set x [expr { $sum_x / [llength $members] }]
-    set y [expr { $sum_y / [llength $members] }]
-    set row [expr { int($y / $band_dbu) }]
-    set along [expr { $row % 2 ? -$x : $x }]
-    lappend keyed [list $row $along $net $members]
+    set count [llength $members]
+    lappend keyed [list [expr { $sum_y / $count }] [expr { $sum_x / $count }] $net $members]
   }
-  set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
-    lappend ordered {*}[scan_order [lindex $item 3] $band]
+  set keyed [lsort -integer -decreasing -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
+
+  # stripes of about equal register counts
+  set total [llength $flops]
+  set stripes [lrepeat $parts {}]
+  set placed 0
+  foreach item $keyed {
+    set chain [expr { min($parts - 1, $placed * $parts / $total) }]
+    lset stripes $chain [concat [lindex $stripes $chain] [list $item]]
+    incr placed [llength [lindex $item 3]]
   }
-  return [list [dict size $groups] $ordered]
+
+  set band_dbu [expr { $band * [[scan_block] getDbUnitsPerMicron] }]
+  set chains {}
+  foreach stripe $stripes {
+    set ys {}
+    foreach item $stripe {
+      lappend ys [lindex $item 0]
+    }
+    set top [tcl::mathfunc::max {*}$ys]
+    set height [expr { $top - [tcl::mathfunc::min {*}$ys] }]
+    set bands [expr { max(2, 2 * round($height / (2.0 * $band_dbu))) }]
+    set band_height [expr { max(1.0, double($height) / $bands) }]
+    set ordered {}
+    foreach item $stripe {
+      lassign $item y x net members
+      set index [expr { min($bands - 1, int(($top - $y) / $band_height)) }]
+      set along [expr { $index % 2 ? -$x : $x }]
+      lappend ordered [list $index $along $net $members]
+    }
+    set flops_in_chain {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $ordered]]] {
+      lappend flops_in_chain {*}[scan_order [lindex $item 3] $band]
+    }
+    lappend chains $flops_in_chain
+  }
+  return [list [dict size $groups] $chains]
 }
 
 # Stitch the chains again once the tree is built, leaf net by leaf net.
 # Stitched in placement order alone, most links joined registers on
 # different leaves, and the skew between them cost 13,646 hold buffers in
-# lane run 10. Within a leaf the registers share one clock edge.
+# lane run 10. Within a leaf the registers share one clock edge. A chain
+# that ended far from the ports left the lane's scan_out paths 548 ps of
+# the period where the budget leaves 582, and the far lane's wire at the top
+# needs more.
 proc scan_restitch { chains band } {
   set block [scan_block]
   set by_clock {}
@@ -67,16 +100,14 @@ proc scan_restitch { chains band } {
     if { ![dict exists $by_clock $clock] } {
       utl::error FLW 909 "no scan flop on clock $clock"
     }
-    lassign [scan_leaf_order [dict get $by_clock $clock] $band] leaves ordered
-    dict unset by_clock $clock
-    set total [llength $ordered]
     set parts [llength $ports]
+    lassign [scan_leaf_chains [dict get $by_clock $clock] $parts $band] leaves chains
+    dict unset by_clock $clock
     for { set chain 0 } { $chain < $parts } { incr chain } {
       lassign [lindex $ports $chain] port_in port_out
-      set first [expr { $chain * $total / $parts }]
-      set last [expr { ($chain + 1) * $total / $parts - 1 }]
+      set members [lindex $chains $chain]
       set net [scan_chain_input $port_in]
-      foreach flop [lrange $ordered $first $last] {
+      foreach flop $members {
         set input [$flop findITerm SI]
         $input disconnect
         $input connect $net
@@ -88,7 +119,11 @@ proc scan_restitch { chains band } {
       }
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $net
-      utl::info FLW 911 "chain $port_in to $port_out: [expr { $last - $first + 1 }] flops on $clock, restitched over $leaves leaf nets"
+      lassign [[lindex $members 0] getLocation] first_x first_y
+      lassign [[lindex $members end] getLocation] last_x last_y
+      set dbu [[scan_block] getDbUnitsPerMicron]
+      utl::info FLW 911 [format "chain %s to %s: %d flops on %s over %d leaf nets, from (%.1f, %.1f) to (%.1f, %.1f) um" \
+        $port_in $port_out [llength $members] $clock $leaves [expr { double($first_x) / $dbu }] [expr { double($first_y) / $dbu }] [expr { double($last_x) / $dbu }] [expr { double($last_y) / $dbu }]]
     }
   }
   dict for {clock flops} $by_clock {
