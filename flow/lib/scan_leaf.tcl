@@ -1,7 +1,21 @@
 # Scan chains stitched again after the clock tree
 source $::env(FLOW_LIB)/scan.tcl
 
-# net that feeds a chain from its scan_in port, past the port's buffers
+# An instance moved beside a port, inside the core. Detailed placement
+# legalizes it afterwards.
+proc scan_place_at_port { inst name } {
+  set block [scan_block]
+  lassign [[$block findBTerm $name] getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set master [$inst getMaster]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# net that feeds a chain from its scan_in port, past the port's buffers,
+# which go beside the port
 proc scan_chain_input { name } {
   set net [scan_port_net $name]
   for { set depth 0 } { $depth < 8 } { incr depth } {
@@ -18,6 +32,7 @@ proc scan_chain_input { name } {
     if { ![string match BUF* [[$inst getMaster] getName]] } {
       break
     }
+    scan_place_at_port $inst $name
     set net [[$inst findITerm Y] getNet]
   }
   return $net
@@ -87,9 +102,9 @@ proc scan_leaf_chains { flops parts band } {
 # Stitched in placement order alone, most links joined registers on
 # different leaves, and the skew between them cost 13,646 hold buffers in
 # lane run 10. Within a leaf the registers share one clock edge. A chain
-# that ended far from the ports left the lane's scan_out paths 548 ps of
-# the period where the budget leaves 582, and the far lane's wire at the top
-# needs more.
+# that ends far from the ports, or a port buffer left where the chain used
+# to end, costs the scan ports most of their budget: lane 2's scan_out[0]
+# came 1,138 ps after its clk pin in top run 14.
 proc scan_restitch { chains band } {
   set block [scan_block]
   set by_clock {}
@@ -119,6 +134,7 @@ proc scan_restitch { chains band } {
       }
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $net
+      scan_place_at_port $buffer $port_out
       lassign [[lindex $members 0] getLocation] first_x first_y
       lassign [[lindex $members end] getLocation] last_x last_y
       set dbu [[scan_block] getDbUnitsPerMicron]
