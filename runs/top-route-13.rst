@@ -1,0 +1,74 @@
+Top runs 13 and 14: residual registers on a later clock
+=======================================================
+
+Runs 13 and 14 took the top from synthesis to global routing at 4 threads,
+beside the lane's run 10, with lane views written after the lane's tree
+(``LANE_VIEW_SOURCE=4_cts``): run 13 with those of lane run 10a, whose
+chains are in placement order, and run 14 with those of 10c, whose chains
+are stitched again by leaf net. Both used the flow of commit 61da8bf.
+
+Why
+---
+
+In top run 12 the worst paths were the residual inputs. Their input delay
+counts from the registers' mean clock arrival at its late derate, and the
+dispatch registers capture at their early derate, about 115 ps apart with
+800 ps of latency. Their wires cross lane 3, which has no row for a
+repeater. ``flow/rdo_top/clock_inputs.tcl`` now finds the registers that
+take the residual ports (through at most eight cells) after the trees are
+balanced, and puts delay buffers ahead of their leaf nets until they arrive
+at 1.05 / 0.95 times the mean at SS.
+
+.. code-block:: text
+
+   clock: 153 residual registers on 29 leaf nets, mean 723.4 ps, target 799.5 ps, 29 delay buffers added
+   clock: 153 residual registers on 29 leaf nets, mean 724.2 ps, target 800.5 ps, 3 delay buffers added
+   clock: 153 residual registers on 29 leaf nets, mean 724.4 ps, target 800.6 ps, 0 delay buffers added
+
+A first try followed the ports through four cells only and found 20 of the
+153 registers, since each port passes an input buffer and up to four
+placement buffers.
+
+Results
+-------
+
+=================================  ==================  ==================
+figure                             run 13              run 14
+=================================  ==================  ==================
+setup / hold after the tree        -245.1 / +10.0 ps   -343.7 / +10.0 ps
+hold buffers in the tree step      2,108               1,885
+global route                       0 overflow, 6 min   0 overflow, 10 min
+setup / hold after repair          -282.9 / -8.3 ps    -384.2 / -8.4 ps
+TNS after repair                   -0.93 ns            -1.51 ns
+=================================  ==================  ==================
+
+A separate timing session on each global-route database (placement
+parasitics, slow corner) lists the endpoints. The residual registers now
+meet: the worst of them, ``u_dispatch/port_data[31]``, has +35.0 ps in run
+13, where run 12 had -275.1 ps. What fails is every path to and from lane
+2's scan ports and a few of its candidate inputs:
+
+.. code-block:: text
+
+   run 13                                   run 14
+   scan_out[13]         -205.4              scan_out[10]         -298.9
+   u_lane2/scan_in[1]   -187.8              scan_out[11]         -247.1
+   scan_out[5]          -118.3              scan_out[13]         -211.5
+   u_lane2/scan_in[3]   -108.0              ...
+   u_lane2/cand_data[68] -43.0              u_lane2/scan_in[0]    -64.9
+                                            u_lane2/cand_header[5] -23.1
+
+In run 13 lane 2's ``scan_out[3]`` arrives 1,028 ps after its clk pin,
+about 548 ps after its registers' clock, and the top's wire to the port
+above T takes another 308 ps. The lane's part should be well under the
+302 ps that the specification leaves it. In run 14 the lane's arc grew to
+1,138 ps: the restitched chains end beside the port window, but the chain's
+``scan_out`` buffer had stayed where the placement-ordered chain used to end,
+so the wire crossed the lane twice. Commit 63f73b9 moves the port buffers
+beside their ports in the restitch, and lane run 10d carries it.
+
+Not done
+--------
+
+Neither run went past global routing, and no timing here is from extracted
+parasitics.
