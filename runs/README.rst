@@ -32,7 +32,7 @@ lane-route-8      global route, stopped  002d62b  n/r         n/r       n/r     
 lane-route-9      global route           13dbe42  +4.7        0.0       +2.4    0         n/r    125,262 cells placed, 53.0%; detailed route stopped
 top-route-11      global route           record   -229.9      -0.83     -3.7    0         n/r    wide rule stopped global routing (GRT-0228)
 top-route-12      global route           record   -265.6      -3.74     -9.9    0         n/r    lanes blocked to their outline; reverted
-lane-route-10     global route (10b)     ddbc3fe  -15.1       -0.16     +10.0   0         n/r    125,417 cells placed at density 0.56; chains by leaf net
+lane-route-10     global route (10d)     63f73b9  -33.9       -0.24     +9.8    0         n/r    125,417 cells placed at density 0.56; chains by leaf net
 top-route-13      global route           61da8bf  -282.9      -0.93     -8.3    0         n/r    residual registers on a later clock; lane 2 scan ports fail
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
