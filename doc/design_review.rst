@@ -95,7 +95,8 @@ Serious findings
      - ``scripts/check_floorplan.py`` in CI holds every macro's pin edge
        to face rows. Lane global route ended with no overflow
        (``runs/lane-route-4.rst``, and again with the array-mapped netlist
-       in ``runs/lane-route-9.rst``) and detailed routing with no violation
+       in ``runs/lane-route-9.rst`` and ``runs/lane-route-10.rst``, with
+       M2 held back to 0.35) and detailed routing with no violation
        (``runs/lane-route-5.rst``).
 
 Lesser findings

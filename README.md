@@ -20,18 +20,18 @@ that cover them). Runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures are from the runs named, on the commits given (13dbe42 for CI; a
+Figures are from the runs named, on the commits given (e9c561f for CI; a
 run's commit of "record" is the commit that adds its record). The lane
 has been routed to GDS and run twice through the whole sign-off
 (`runs/lane-signoff-1.rst`), and once through an ECO round
 (`runs/lane-eco-6.rst`), all before synthesis mapped arrays to flops
 (`runs/lane-synth-7.rst`). From that synthesis the lane has been laid out
-again to global routing with no overflow and timing met
-(`runs/lane-route-9.rst`); its detailed routing has not finished. The top
-has been detailed-routed with the final lane views of the earlier netlist
-(`runs/top-route-9.rst`), and taken to global routing again with views after
-the new lane's tree (`runs/top-route-11.rst`), but not finished or signed
-off. The block is not signed off.
+again to global routing with no overflow (`runs/lane-route-10.rst`, run
+10d, setup -33.9 ps); it has not been detail-routed. The top has been
+detailed-routed with the final lane views of the earlier netlist
+(`runs/top-route-9.rst`), and taken to global routing and detailed routing
+again with views after the new lane's tree (`runs/top-route-13.rst`), but
+not finished or signed off. The block is not signed off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -42,16 +42,16 @@ off. The block is not signed off.
 | placed setup at SS, 909 ps | WNS no worse than -45 ps | lane -7.2 ps; top -67.1 ps on three lane 2 scan ports (missed) | lane run 3, 44c75a9; top run 3, 0cec87a |
 | setup and hold, routed lane (sign-off) | met at SS and FF, 5% OCV | setup -60.8 ps at SS (117 endpoints), hold met (missed); after one ECO flavor round internal +5.1 ps, `scan_out[3]` -258.7 ps against the ECO's 580 ps budget (ECO report, not sign-off) | `runs/lane-signoff-1.rst`, f5a3b4a; `runs/lane-eco-6.rst` |
 | slew, routed lane (sign-off) | 320 ps at SS | 314 pins over, worst 405.5 ps (missed); 436 ps after the ECO round | `runs/lane-signoff-1.rst`, f5a3b4a; `runs/lane-eco-6.rst` |
-| lane after global route (flow) | met | setup +4.7 ps, hold +2.4 ps, no overflow (array-mapped netlist) | lane run 9, 13dbe42 |
-| top after global route (flow) | met | setup -229.9 ps at the dispatch's residual registers and lane 2's scan inputs, hold -3.7 ps (missed) | top run 11, record |
+| lane after global route (flow) | met | setup -33.9 ps (TNS -0.24 ns), hold +9.8 ps with the 10 ps margin, no overflow (placement at density 0.56, chains by leaf net) | lane run 10d, 63f73b9 |
+| top after global route (flow) | met | setup -282.9 ps at lane 2's scan ports; the residual registers, earlier the worst, at +35.0 ps with placement parasitics (missed) | top run 13, 61da8bf |
 | top routed, extracted (ECO stage report) | met | setup -95.5 ps, hold +1.2 ps, 2 router violations | top run 9, 41a3941 |
 | lane detailed route | no violation | 0 violations after 22 iterations, 4 h 06 min | lane run 5, f5a3b4a |
 | lane DRC and LVS | no class of error beyond a stock block's | no rule beyond the stock set (81 of 405 windows), GDS and database agree | `runs/lane-signoff-1.rst`, second run, 41a3941 |
 | lane clock tree | port registers within 30 ps of the mean, slew 60 ps at TT | -15.8 to +29.7 ps at SS, insertion 301 ps, slew 30.0 ps at TT (global route) | lane run 4, `scripts/clock_tree.tcl` |
 | cost path | within 5 cycles | 3 register stages and a 2-cycle grant wait: 5 | `scripts/cost_path.py`, 0cec87a |
-| lane utilization | 53% | 53.0% of 36,877 um2 at global placement (band 53 +- 1.5) | lane run 9, 13dbe42 |
+| lane utilization | 53% | 53.0% of 36,877 um2 at global placement (band 53 +- 1.5) | lane run 10, 29e2212 |
 | plain channels | at most 12 um | 10.37 and 10.80 um, no rows | top runs 2 to 8 |
-| SLVT share | at most 35% of cells | lane 15.8% placed (run 9), 13.9% routed (run 5); top 16.3% placed (run 11) | lane runs 9 and 5, top run 11 |
+| SLVT share | at most 35% of cells | lane 15.7% placed (run 10), 13.9% routed (run 5); top 16.2% placed (run 15) | lane runs 10 and 5, top run 15 |
 | scan | every register a scan flop, every chain shifts | lane 15,497 scan flops in 4 chains; all 4 lane and 18 top chains shift (placed databases) | `scripts/scan_shift.py`, lane run 3, top run 2 |
 | four-state reset | no control output unknown after reset | none (Icarus, 1,484 cycles) | `scripts/xcheck.py` |
 | coverage | 90% of lines and branches | top 99.90% and 99.27%, lane 99.86% and 98.96%; lane PASS again in its sign-off run | `signoff --only coverage`, 6ea8b08; `runs/lane-signoff-1.rst` |
@@ -97,23 +97,25 @@ Open items, each with its figure and cause in `runs/` and a row in
   trial netlist passed the check alone, and the lane has been laid out again
   from it to global routing, but not yet routed or signed off.
 - The lane's detailed routing took 4 h 06 min and 43.9 GB in lane run 5,
-  mostly on M2. With the new netlist its first iteration took 1 h 10 min
-  and left 62,138 violations, two thirds on M2, while M5 carries 3% of the
-  wire (`runs/lane-route-9.rst`). Holding back half of M2 in global routing
-  left overflow (`runs/lane-route-8.rst`); a smaller step, set before
-  global routing, is still to be tried.
-- The top misses setup on its long crossings: -229.9 ps at global routing
-  (`runs/top-route-11.rst`) and -95.5 ps extracted with the earlier lane
-  (`runs/top-route-9.rst`), at the dispatch's residual registers and lane
-  2's scan inputs. Each wire crosses about 270 um of a lane, since the
-  lanes are three times the planned width, and the plain channels hold no
-  repeater. Spread residual pins, a wide rule on every crossing and a wide
-  rule on the long ones (in global routing it stopped the router on
-  GRT-0228) all missed, and blocking the lanes' edge strips made it worse
-  (`runs/top-route-12.rst`). The residual paths also lose about 115 ps to
-  the 5% derates on the top's 800 ps clock latency, so a shorter lane tree
-  or a later clock on the residual registers are the candidates left. The top's ECO, GDS and sign-off have not run, and
-  flat timing has not been run on final netlists.
+  mostly on M2. With the new netlist, run 9's first iteration took 1 h 10
+  min and left 62,138 violations, two thirds on M2. Lane run 10 spreads
+  the placement (target density 0.56), holds back M2 to 0.35 in global
+  routing (M2 66.8%, M5 6.9%, no overflow) and restitches the chains by
+  leaf net, which cut the tree step's hold buffers from 13,646 to 3,589
+  (`runs/lane-route-10.rst`). A trial found 12,120 violations in the first
+  half of its first iteration; run 10d has not been detail-routed, since
+  the router needs about 35 GB and several hours with nothing beside it.
+- The top misses setup on its long crossings. The residual registers now
+  take a later clock (`flow/rdo_top/clock_inputs.tcl`), and with it they
+  went from the worst endpoints (-275.1 ps in top run 12) to +35.0 ps with
+  placement parasitics in top run 13. What remains is every path to and
+  from lane 2's scan ports (-205.4 ps at `scan_out[13]`) and a few of lane
+  2's candidate inputs (`runs/top-route-13.rst`). The lane's chains now
+  start and end beside its port window and their port buffers stand at
+  the ports, which shortens lane 2's `scan_out[0]` arc from 758 to 640 ps;
+  the top with those views is recorded in `runs/top-route-13.rst` (run 15).
+  The top's ECO, GDS and sign-off have not run on the new lane, and flat
+  timing has not been run on final netlists.
 - One mutant at the top survives (`runs/coverage-1.rst`): a bit of an event
   counter's saturation compare, which needs 65,528 events on one counter.
 
