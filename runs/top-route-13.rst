@@ -1,11 +1,12 @@
-Top runs 13 and 14: residual registers on a later clock
-=======================================================
+Top runs 13 to 15: residual registers on a later clock
+======================================================
 
-Runs 13 and 14 took the top from synthesis to global routing at 4 threads,
+Runs 13 to 15 took the top from synthesis to global routing at 4 threads,
 beside the lane's run 10, with lane views written after the lane's tree
 (``LANE_VIEW_SOURCE=4_cts``): run 13 with those of lane run 10a, whose
-chains are in placement order, and run 14 with those of 10c, whose chains
-are stitched again by leaf net. Both used the flow of commit 61da8bf.
+chains are in placement order, run 14 with those of 10c, whose chains are
+stitched again by leaf net, and run 15 with those of 10d, whose chain port
+buffers stand at the ports. All three used the flow of commit 61da8bf.
 
 Why
 ---
@@ -32,21 +33,21 @@ placement buffers.
 Results
 -------
 
-=================================  ==================  ==================
-figure                             run 13              run 14
-=================================  ==================  ==================
-setup / hold after the tree        -245.1 / +10.0 ps   -343.7 / +10.0 ps
-hold buffers in the tree step      2,108               1,885
-global route                       0 overflow, 6 min   0 overflow, 10 min
-setup / hold after repair          -282.9 / -8.3 ps    -384.2 / -8.4 ps
-TNS after repair                   -0.93 ns            -1.51 ns
-=================================  ==================  ==================
+==============================  =================  =================  =================
+figure                          run 13             run 14             run 15
+==============================  =================  =================  =================
+setup / hold after the tree     -245.1 / +10.0 ps  -343.7 / +10.0 ps  -80.8 / +10.0 ps
+hold buffers in the tree step   2,108              1,885              n/r
+global route                    0 overflow, 6 min  0 overflow, 10 min  0 overflow
+setup / hold after repair       -282.9 / -8.3 ps   -384.2 / -8.4 ps   -269.3 / +2.3 ps
+TNS after repair                -0.93 ns           -1.51 ns           -1.06 ns
+==============================  =================  =================  =================
 
-A separate timing session on each global-route database (placement
-parasitics, slow corner) lists the endpoints. The residual registers now
-meet: the worst of them, ``u_dispatch/port_data[31]``, has +35.0 ps in run
-13, where run 12 had -275.1 ps. What fails is every path to and from lane
-2's scan ports and a few of its candidate inputs:
+A separate timing session on the global-route databases of runs 13 and 14
+with placement parasitics (slow corner) lists the endpoints. There the
+residual registers meet: the worst of them, ``u_dispatch/port_data[31]``,
+has +35.0 ps in run 13. What fails is every path to and from lane 2's scan
+ports and a few of its candidate inputs:
 
 .. code-block:: text
 
@@ -67,8 +68,47 @@ above T takes another 308 ps. The lane's part should be well under the
 so the wire crossed the lane twice. Commit 63f73b9 moves the port buffers
 beside their ports in the restitch, and lane run 10d carries it.
 
+Run 15 with global-route parasitics
+-----------------------------------
+
+Placement parasitics flatter the crossings. A timing session on run 15's
+global-route database with the global router's own parasitics (the SPEF
+that ``flow/rdo_top/route_repair.tcl`` writes before its repair) finds 11
+failing endpoints:
+
+.. code-block:: text
+
+   u_dispatch/port_data[38]/D     -268.7
+   u_dispatch/port_data[36]/D     -263.1
+   u_dispatch/port_header[23]/D   -114.7
+   scan_out[13]                   -110.4
+   u_dispatch/port_header[19]/D    -99.2
+   u_lane2/scan_in[2]              -39.6
+   port_header[11], [8], [7]       -35.6 to -27.4
+   scan_out[12], scan_out[10]      -24.4, -2.6
+
+The worst path shows what the later clock did and what is left:
+
+.. code-block:: text
+
+   clock network delay (propagated)   819.0
+   input external delay               360.0   1179.0
+   res_data[38] (in)        64.5 fF   444.2   1623.2
+   input70/Y (BUFx2)                  146.0   1769.2
+   ... four buffers to u_dispatch/port_data[38]/D   1905.7
+   capture clock                      775.4
+   slack                                      -268.7
+
+The capture clock now stands 43.6 ps behind the reference's late arrival,
+where run 12 had 115.2 ps. The port's wire, with 64.5 fF over lane 3, is
+the rest: the specified BUFx4 driver takes 444 ps to charge it. The other
+residual bits meet, so these two wires were routed longer than the rest.
+The flow's repair then resized buffers on estimated parasitics and ended at
+-269.3 ps once the changed nets were routed again.
+
 Not done
 --------
 
-Neither run went past global routing, and no timing here is from extracted
-parasitics.
+None of the runs has reached extracted parasitics yet. Run 15's detailed
+routing was started at 4 threads and its first iteration left 7,103
+violations after about an hour.
