@@ -102,7 +102,23 @@ The worst path shows what the later clock did and what is left:
 The capture clock now stands 43.6 ps behind the reference's late arrival,
 where run 12 had 115.2 ps. The port's wire, with 64.5 fF over lane 3, is
 the rest: the specified BUFx4 driver takes 444 ps to charge it. The other
-residual bits meet, so these two wires were routed longer than the rest.
+residual bits meet, and the global router's guides show why these two do
+not. All four below end at an input buffer on T's west edge (x = 267.6 to
+268.5 um), 268 um from their pins, but the failing two run most of the way
+on M2 and M3:
+
+.. code-block:: text
+
+   net            guide length   guide boxes on M2 / M3 / M6 / M7
+   res_data[38]   371.1 um        8 / 4 / 1 / 0
+   res_data[36]   371.1 um       11 / 5 / 1 / 0
+   res_data[37]   333.5 um        1 / 4 / 2 / 0
+   res_data[40]   279.9 um        1 / 1 / 3 / 1
+
+The 154 input buffers stand in a column along T's west edge, so the last
+few um of every residual wire crowd into that column. Spreading those
+buffers over more of T's edge, or holding the residual nets to M6 and M7
+over the lane, is the next thing to try.
 The flow's repair then resized buffers on estimated parasitics and ended at
 -269.3 ps once the changed nets were routed again.
 
