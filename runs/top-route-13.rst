@@ -115,10 +115,10 @@ on M2 and M3:
    res_data[37]   333.5 um        1 / 4 / 2 / 0
    res_data[40]   279.9 um        1 / 1 / 3 / 1
 
-The 154 input buffers stand in a column along T's west edge, so the last
-few um of every residual wire crowd into that column. Spreading those
-buffers over more of T's edge, or holding the residual nets to M6 and M7
-over the lane, is the next thing to try.
+All 153 residual input buffers stand in one column along T's west edge
+(x = 267.0 to 269.1 um), so the last few um of every residual wire crowd
+into that column. Spreading those buffers over more of T's edge, or holding
+the residual nets to M6 and M7 over the lane, is the next thing to try.
 The flow's repair then resized buffers on estimated parasitics and ended at
 -269.3 ps once the changed nets were routed again.
 
