@@ -90,6 +90,10 @@ export PRE_GLOBAL_ROUTE_TCL = flow/rdo_top/global_route.tcl
 # (um, x plus y). Left empty: with 165 nets on the rule, global routing
 # stopped on GRT-0228, an edge usage past its limit (top run 11).
 export CROSSING_MIN_SPAN =
+# The crossings over the lanes go to the layers of least resistance. Without
+# this, two residual wires ran mostly on M2 and M3 and read -268.7 ps before
+# repair; with it the worst endpoint read -28.5 ps (top runs 15 and 16).
+export ENABLE_RESISTANCE_AWARE = 1
 # The stock repair after global routing is replaced by bounded passes.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/rdo_top/route_repair.tcl
