@@ -1,5 +1,5 @@
-Top runs 13 to 15: residual registers on a later clock
-======================================================
+Top runs 13 to 16: residual registers on a later clock, crossings by resistance
+===============================================================================
 
 Runs 13 to 15 took the top from synthesis to global routing at 4 threads,
 beside the lane's run 10, with lane views written after the lane's tree
@@ -121,6 +121,37 @@ into that column. Spreading those buffers over more of T's edge, or holding
 the residual nets to M6 and M7 over the lane, is the next thing to try.
 The flow's repair then resized buffers on estimated parasitics and ended at
 -269.3 ps once the changed nets were routed again.
+
+Run 16: resistance-aware global routing
+---------------------------------------
+
+Run 16 repeated run 15's global routing on the same tree database, with
+``-resistance_aware`` on the global router (``ENABLE_RESISTANCE_AWARE = 1``,
+commit c5e5fdc), 3 threads, 10 min 20 s of routing. The crossings moved up:
+M6 and M7 carry 153,563 and 65,088 of the demand. Before the flow's repair
+three endpoints fail, with the same timing session as above:
+
+.. code-block:: text
+
+   u_dispatch/port_header[8]/D    -28.5
+   u_dispatch/port_header[7]/D    -25.3
+   u_lane2/cand_data[102]         -20.3
+   u_lane2/scan_in[0]              +9.2   (first of lane 2's scan ports)
+
+Every residual data bit and every scan port meets. The flow's own figures:
+
+===============================  ==================  ==================
+figure                           run 15              run 16
+===============================  ==================  ==================
+setup before repair              -275.6 ps           -35.3 ps
+setup / hold after repair        -269.3 / +2.3 ps    -72.9 / +2.3 ps
+TNS after repair                 -1.06 ns            -0.25 ns
+===============================  ==================  ==================
+
+The repair makes setup worse in both runs. It resizes and buffers with
+estimated parasitics on the nets it changes, and those nets, routed again
+at the end, come out slower than estimated. That step of
+``flow/rdo_top/route_repair.tcl`` is the next to look at.
 
 Not done
 --------
