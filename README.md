@@ -43,7 +43,7 @@ not finished or signed off. The block is not signed off.
 | setup and hold, routed lane (sign-off) | met at SS and FF, 5% OCV | setup -60.8 ps at SS (117 endpoints), hold met (missed); after one ECO flavor round internal +5.1 ps, `scan_out[3]` -258.7 ps against the ECO's 580 ps budget (ECO report, not sign-off) | `runs/lane-signoff-1.rst`, f5a3b4a; `runs/lane-eco-6.rst` |
 | slew, routed lane (sign-off) | 320 ps at SS | 314 pins over, worst 405.5 ps (missed); 436 ps after the ECO round | `runs/lane-signoff-1.rst`, f5a3b4a; `runs/lane-eco-6.rst` |
 | lane after global route (flow) | met | setup -33.9 ps (TNS -0.24 ns), hold +9.8 ps with the 10 ps margin, no overflow (placement at density 0.56, chains by leaf net) | lane run 10d, 63f73b9 |
-| top after global route (flow) | met | setup -269.3 ps after repair, hold +2.3 ps; before repair 11 endpoints fail, worst two residual bits at -268.7 ps (missed) | top run 15, 63f73b9 |
+| top after global route (flow) | met | setup -72.9 ps after repair (TNS -0.25 ns), hold +2.3 ps; before repair three endpoints fail, worst -28.5 ps (missed) | top run 16, c5e5fdc |
 | top routed, extracted (ECO stage report) | met | setup -95.5 ps, hold +1.2 ps, 2 router violations | top run 9, 41a3941 |
 | lane detailed route | no violation | 0 violations after 22 iterations, 4 h 06 min | lane run 5, f5a3b4a |
 | lane DRC and LVS | no class of error beyond a stock block's | no rule beyond the stock set (81 of 405 windows), GDS and database agree | `runs/lane-signoff-1.rst`, second run, 41a3941 |
@@ -105,16 +105,17 @@ Open items, each with its figure and cause in `runs/` and a row in
   (`runs/lane-route-10.rst`). A trial found 12,120 violations in the first
   half of its first iteration; run 10d has not been detail-routed, since
   the router needs about 35 GB and several hours with nothing beside it.
-- The top misses setup on its long crossings. The residual registers now
-  take a later clock (`flow/rdo_top/clock_inputs.tcl`), which cuts what the
-  5% derates take between the mean arrival and these registers from about
-  115 ps to 44 ps, and the lane's chains now start and end beside its port
-  window with their port buffers at the ports. With global-route
-  parasitics (top run 15, before the flow's repair) 11 endpoints fail where
-  run 11 had dozens: two residual bits at -268.7 and -263.1 ps, whose port
-  wires carry 64.5 fF over lane 3 and take 444 ps from the specified BUFx4
-  driver, five header bits at -115 to -27 ps, and lane 2's scan ports
-  (-110.4 ps at `scan_out[13]`, against -205.4 ps in run 13)
+- The top misses setup on its long crossings, by less than before. The
+  residual registers take a later clock (`flow/rdo_top/clock_inputs.tcl`),
+  which cuts what the 5% derates take between the mean arrival and these
+  registers from about 115 ps to 44 ps; the lane's chains start and end
+  beside its port window with their port buffers at the ports; and the
+  top's global routing is resistance-aware, which keeps the crossings on
+  M6 and M7. With the global router's parasitics, 11 endpoints failed
+  before repair in top run 15 (worst -268.7 ps, two residual wires run on
+  M2 and M3) and three in run 16 (worst -28.5 ps at two residual header
+  bits). The flow's repair then leaves -72.9 ps, worse than it found, since
+  the nets it changes come out slower once routed again
   (`runs/top-route-13.rst`). Extracted figures for the new lane views, the
   top's ECO, GDS and sign-off, and flat timing on final netlists have not
   been run.
