@@ -20,11 +20,19 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Buffer removal is left out: it judged the crossings' buffers by estimated
+# parasitics, and once routed again the unbuffered nets took setup from
+# -35.3 to -72.2 ps; without it the step ended at -29.2 ps (top runs 17, 18).
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
 detailed_placement
-global_route -end_incremental
+# the changed nets routed again as the rest were
+set incremental {}
+if { [env_var_equals ENABLE_RESISTANCE_AWARE 1] } {
+  lappend incremental -resistance_aware
+}
+global_route -end_incremental {*}$incremental
 estimate_parasitics -global_routing
 
 report_worst_slack -max -digits 1
