@@ -35,6 +35,7 @@ top-route-12      global route           record   -265.6      -3.74     -9.9    
 lane-route-10     global route (10d)     63f73b9  -33.9       -0.24     +9.8    0         n/r    125,417 cells placed at density 0.56; chains by leaf net
 top-route-13      global route (15)      61da8bf  -269.3      -1.06     +2.3    0         n/r    residual registers on a later clock; two residual bits, lane 2 scan ports fail
 top-route-13      global route (16)      c5e5fdc  -72.9       -0.25     +2.3    0         n/r    resistance-aware global route; 3 endpoints fail before repair
+top-route-13      global route (18)      1697b44  -29.2       -0.14     +0.9    0         n/r    repair keeps its buffers
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
 n/a: not applicable to the stage; n/r: not run yet. From lane-route-4 on the

@@ -1,4 +1,4 @@
-Top runs 13 to 16: residual registers on a later clock, crossings by resistance
+Top runs 13 to 18: residual registers on a later clock, crossings by resistance
 ===============================================================================
 
 Runs 13 to 15 took the top from synthesis to global routing at 4 threads,
@@ -150,8 +150,33 @@ TNS after repair                 -1.06 ns            -0.25 ns
 
 The repair makes setup worse in both runs. It resizes and buffers with
 estimated parasitics on the nets it changes, and those nets, routed again
-at the end, come out slower than estimated. That step of
-``flow/rdo_top/route_repair.tcl`` is the next to look at.
+at the end, come out slower than estimated.
+
+Runs 17 and 18: the repair after global routing
+-----------------------------------------------
+
+Both repeated run 16 on the same tree database at 6 threads, with changes
+to ``flow/rdo_top/route_repair.tcl`` (commit 1697b44). In run 16 the setup
+repair met every endpoint (+5.4 ps) by removing 19 buffers, resizing 65
+cells and adding 6 buffers, and the hold repair added 199 buffers. The loss
+came after, once the changed nets were routed again.
+
+===============================  ==========  ==========  ==========
+figure                           run 16      run 17      run 18
+===============================  ==========  ==========  ==========
+changed nets routed              plain       resistance  resistance
+                                             -aware      -aware
+buffer removal in setup repair   yes         yes         no
+setup before repair              -35.3 ps    -35.3 ps    -35.3 ps
+setup after repair               -72.9 ps    -72.2 ps    -29.2 ps
+TNS after repair                 -0.25 ns    -0.21 ns    -0.136 ns
+hold after repair                +2.3 ps     +0.9 ps     +0.9 ps
+===============================  ==========  ==========  ==========
+
+Routing the changed nets resistance-aware changed little. Keeping the
+buffers did most of it: the removed ones stood on crossings, which the
+estimate judges too short. Which endpoints are left after run 18's repair
+was not read.
 
 Not done
 --------
