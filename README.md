@@ -43,7 +43,7 @@ not finished or signed off. The block is not signed off.
 | setup and hold, routed lane (sign-off) | met at SS and FF, 5% OCV | setup -60.8 ps at SS (117 endpoints), hold met (missed); after one ECO flavor round internal +5.1 ps, `scan_out[3]` -258.7 ps against the ECO's 580 ps budget (ECO report, not sign-off) | `runs/lane-signoff-1.rst`, f5a3b4a; `runs/lane-eco-6.rst` |
 | slew, routed lane (sign-off) | 320 ps at SS | 314 pins over, worst 405.5 ps (missed); 436 ps after the ECO round | `runs/lane-signoff-1.rst`, f5a3b4a; `runs/lane-eco-6.rst` |
 | lane after global route (flow) | met | setup -33.9 ps (TNS -0.24 ns), hold +9.8 ps with the 10 ps margin, no overflow (placement at density 0.56, chains by leaf net) | lane run 10d, 63f73b9 |
-| top after global route (flow) | met | setup -29.2 ps after repair (TNS -0.136 ns), hold +0.9 ps; before repair three endpoints fail, worst -35.3 ps (missed) | top run 18, 1697b44 |
+| top after global route (flow) | met | setup -29.2 ps after repair (TNS -0.136 ns), hold +0.9 ps, from -35.3 ps before it (missed) | top run 18, 1697b44 |
 | top routed, extracted (ECO stage report) | met | setup -95.5 ps, hold +1.2 ps, 2 router violations | top run 9, 41a3941 |
 | lane detailed route | no violation | 0 violations after 22 iterations, 4 h 06 min | lane run 5, f5a3b4a |
 | lane DRC and LVS | no class of error beyond a stock block's | no rule beyond the stock set (81 of 405 windows), GDS and database agree | `runs/lane-signoff-1.rst`, second run, 41a3941 |
