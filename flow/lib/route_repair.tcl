@@ -28,3 +28,15 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# The hold repair and legalization above took setup from +4.5 to -33.9 ps
+# in lane run 10d. One more bounded setup pass on the final estimate met it
+# again (+5.1 ps, hold +9.8 ps, lane run 10e).
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
