@@ -128,7 +128,18 @@ extra iterations (11 min 42 s of routing, 1 h 10 min 56 s in all):
    tns max -238.6
 
 Setup again loses its last margin to the hold repair and legalization that
-follow the setup repair. The layout picture of the lane
+follow the setup repair. Run 10e repeated 10d's global routing with one more
+bounded setup pass, and its own incremental routing, at the end of
+``flow/lib/route_repair.tcl`` (commit c9d838a). That pass found 23
+endpoints, resized 12 cells, added 5 buffers and swapped 3 pins, and the
+step ended met, 13 minutes later than 10d:
+
+.. code-block:: text
+
+   worst slack max 5.1
+   worst slack min 9.8
+   tns max 0.0
+   Elapsed time: 1:24:10, peak 4.7 GB The layout picture of the lane
 (``doc/images/lane_placed.png``) is now drawn from 10d's global-route
 database: the open patches of run 9 are gone.
 

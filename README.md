@@ -26,8 +26,8 @@ has been routed to GDS and run twice through the whole sign-off
 (`runs/lane-signoff-1.rst`), and once through an ECO round
 (`runs/lane-eco-6.rst`), all before synthesis mapped arrays to flops
 (`runs/lane-synth-7.rst`). From that synthesis the lane has been laid out
-again to global routing with no overflow (`runs/lane-route-10.rst`, run
-10d, setup -33.9 ps); it has not been detail-routed. The top has been
+again to global routing with no overflow and timing met
+(`runs/lane-route-10.rst`, run 10e); it has not been detail-routed. The top has been
 detailed-routed with the final lane views of the earlier netlist
 (`runs/top-route-9.rst`), and taken to global routing and detailed routing
 again with views after the new lane's tree (`runs/top-route-13.rst`), but
@@ -42,7 +42,7 @@ not finished or signed off. The block is not signed off.
 | placed setup at SS, 909 ps | WNS no worse than -45 ps | lane -7.2 ps; top -67.1 ps on three lane 2 scan ports (missed) | lane run 3, 44c75a9; top run 3, 0cec87a |
 | setup and hold, routed lane (sign-off) | met at SS and FF, 5% OCV | setup -60.8 ps at SS (117 endpoints), hold met (missed); after one ECO flavor round internal +5.1 ps, `scan_out[3]` -258.7 ps against the ECO's 580 ps budget (ECO report, not sign-off) | `runs/lane-signoff-1.rst`, f5a3b4a; `runs/lane-eco-6.rst` |
 | slew, routed lane (sign-off) | 320 ps at SS | 314 pins over, worst 405.5 ps (missed); 436 ps after the ECO round | `runs/lane-signoff-1.rst`, f5a3b4a; `runs/lane-eco-6.rst` |
-| lane after global route (flow) | met | setup -33.9 ps (TNS -0.24 ns), hold +9.8 ps with the 10 ps margin, no overflow (placement at density 0.56, chains by leaf net) | lane run 10d, 63f73b9 |
+| lane after global route (flow) | met | setup +5.1 ps, TNS 0, hold +9.8 ps with the 10 ps margin, no overflow (placement at density 0.56, chains by leaf net) | lane run 10e, c9d838a |
 | top after global route (flow) | met | setup -29.2 ps after repair (TNS -0.136 ns), hold +0.9 ps, from -35.3 ps before it (missed) | top run 18, 1697b44 |
 | top routed, extracted (ECO stage report) | met | setup -95.5 ps, hold +1.2 ps, 2 router violations | top run 9, 41a3941 |
 | lane detailed route | no violation | 0 violations after 22 iterations, 4 h 06 min | lane run 5, f5a3b4a |
@@ -105,6 +105,8 @@ Open items, each with its figure and cause in `runs/` and a row in
   (`runs/lane-route-10.rst`). A trial found 12,120 violations in the first
   half of its first iteration; run 10d has not been detail-routed, since
   the router needs about 35 GB and several hours with nothing beside it.
+  Run 10e, with one more setup pass after the hold repair, meets setup and
+  hold at global routing.
 - The top misses setup on its long crossings, by less than before. The
   residual registers take a later clock (`flow/rdo_top/clock_inputs.tcl`),
   which cuts what the 5% derates take between the mean arrival and these
