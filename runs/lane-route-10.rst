@@ -82,7 +82,7 @@ still ends 90 um below the window in 10d.
 Global routing
 --------------
 
-10b's global routing needed 24 of its 30 extra iterations and ended with no
+10b's global routing needed 28 of its 30 extra iterations and ended with no
 overflow (18 min 3 s of routing after 7 min 23 s of pin access). M2 carries
 less than in run 9 and M4 and M5 more:
 
