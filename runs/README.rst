@@ -34,6 +34,7 @@ top-route-11      global route           record   -229.9      -0.83     -3.7    
 top-route-12      global route           record   -265.6      -3.74     -9.9    0         n/r    lanes blocked to their outline; reverted
 lane-route-10     global route (10d)     63f73b9  -33.9       -0.24     +9.8    0         n/r    125,417 cells placed at density 0.56; chains by leaf net
 lane-route-10     global route (10e)     c9d838a  +5.1        0.0       +9.8    0         n/r    one more setup pass after hold repair
+lane-route-10     detailed route, GDS    c9d838a  +5.2        0.0       +3.2    0         0      10e: 0 violations, 5 h 17 min, 43.2 GB; 187 slew pins over (ECO report)
 top-route-13      global route (15)      61da8bf  -269.3      -1.06     +2.3    0         n/r    residual registers on a later clock; two residual bits, lane 2 scan ports fail
 top-route-13      global route (16)      c5e5fdc  -72.9       -0.25     +2.3    0         n/r    resistance-aware global route; 3 endpoints fail before repair
 top-route-13      global route (18)      1697b44  -29.2       -0.14     +0.9    0         n/r    repair keeps its buffers

@@ -139,7 +139,9 @@ step ended met, 13 minutes later than 10d:
    worst slack max 5.1
    worst slack min 9.8
    tns max 0.0
-   Elapsed time: 1:24:10, peak 4.7 GB The layout picture of the lane
+   Elapsed time: 1:24:10, peak 4.7 GB
+
+The layout picture of the lane
 (``doc/images/lane_placed.png``) is now drawn from 10d's global-route
 database: the open patches of run 9 are gone.
 
@@ -153,3 +155,39 @@ run 9, and held 31.9 GB. It was stopped there, since the top's detailed
 routing needed the memory, and 10d has not been detail-routed. Where the
 whole first iteration of 10d ends, and how long the router takes on it, is
 not known yet.
+
+Run 10e: detailed routing, ECO and GDS
+--------------------------------------
+
+Run 10e's global-route database was detail-routed alone at 8 threads
+(``make route-lane``, flow of commit c9d838a), then taken through the ECO
+stage (one threshold-flavor round, no routing) and finishing to GDS.
+
+.. code-block:: text
+
+   iteration   violations   elapsed
+   0           58,837       1:02:49
+   1           11,572       1:30:02
+   2           10,013       1:10:13
+   3              924
+   4              196
+   5               84
+   6               30
+   12               0
+   total: 5:16:36, peak 43.2 GB, wirelength 918,455 um
+
+Most of the first iteration's violations were end-of-line keep-outs on M2
+(20,214), as in run 9. The ECO stage's report with extracted parasitics
+(``build/flow-lane/base/logs/5_4_eco.log``):
+
+.. code-block:: text
+
+   routed database, before the ECO: worst slack max -22.0, min 3.2, tns max -280.3
+   eco: 8 of 8 drivers of slew misses swapped to SLVT
+   after ECO round 1:               worst slack max 5.2, min 3.2, tns max 0.0
+   max slew after the round: 187 pins over 320 ps, worst 470.5 ps
+     (u_fwd/u_core/g_mac[3].u_mac/_5796_/A)
+
+The slew misses are not cured by a flavor swap; they need a buffer and so
+routing. The lane's sign-off run on this database and its views were
+started after this record and are not part of it.

@@ -26,8 +26,9 @@ has been routed to GDS and run twice through the whole sign-off
 (`runs/lane-signoff-1.rst`), and once through an ECO round
 (`runs/lane-eco-6.rst`), all before synthesis mapped arrays to flops
 (`runs/lane-synth-7.rst`). From that synthesis the lane has been laid out
-again to global routing with no overflow and timing met
-(`runs/lane-route-10.rst`, run 10e); it has not been detail-routed. The top has been
+again with no overflow and timing met at global routing, detail-routed
+with no violation and written to GDS (`runs/lane-route-10.rst`, run 10e);
+its sign-off on that database has not been recorded yet. The top has been
 detailed-routed with the final lane views of the earlier netlist
 (`runs/top-route-9.rst`), and taken to global routing and detailed routing
 again with views after the new lane's tree (`runs/top-route-13.rst`), but
@@ -45,7 +46,8 @@ not finished or signed off. The block is not signed off.
 | lane after global route (flow) | met | setup +5.1 ps, TNS 0, hold +9.8 ps with the 10 ps margin, no overflow (placement at density 0.56, chains by leaf net) | lane run 10e, c9d838a |
 | top after global route (flow) | met | setup -29.2 ps after repair (TNS -0.136 ns), hold +0.9 ps, from -35.3 ps before it (missed) | top run 18, 1697b44 |
 | top routed, extracted (ECO stage report) | met | setup -95.5 ps, hold +1.2 ps, 2 router violations | top run 9, 41a3941 |
-| lane detailed route | no violation | 0 violations after 22 iterations, 4 h 06 min | lane run 5, f5a3b4a |
+| lane detailed route | no violation | 0 violations after 13 iterations, 5 h 17 min, 43.2 GB (run 10e); 0 after 22 iterations, 4 h 06 min (run 5) | `runs/lane-route-10.rst`, c9d838a; lane run 5, f5a3b4a |
+| routed lane, extracted (ECO stage report) | met, slew 320 ps | setup +5.2 ps (-22.0 ps before the flavor round), hold +3.2 ps, 187 pins over the slew limit, worst 470.5 ps (missed) | lane run 10e, c9d838a |
 | lane DRC and LVS | no class of error beyond a stock block's | no rule beyond the stock set (81 of 405 windows), GDS and database agree | `runs/lane-signoff-1.rst`, second run, 41a3941 |
 | lane clock tree | port registers within 30 ps of the mean, slew 60 ps at TT | -15.8 to +29.7 ps at SS, insertion 301 ps, slew 30.0 ps at TT (global route) | lane run 4, `scripts/clock_tree.tcl` |
 | cost path | within 5 cycles | 3 register stages and a 2-cycle grant wait: 5 | `scripts/cost_path.py`, 0cec87a |
