@@ -171,12 +171,20 @@ proc eco_round { round } {
 # (scan_out[0]_buffer). Written to SPEF these come back escaped and match
 # nothing in the timing tool, so they lose their brackets here.
 set renamed 0
+set ::eco_renames {}
 foreach object [concat [$::eco_block getInsts] [$::eco_block getNets]] {
   set name [$object getName]
   if { [regexp {^[^/]*\[[0-9]+\]_(buffer|chain)$} $name] } {
-    $object rename [string map {[ _ ] ""} $name]
+    set new [string map {[ _ ] ""} $name]
+    $object rename $new
+    lappend ::eco_renames $name $new
     incr renamed
   }
+}
+# every instance's master before the rounds
+set ::eco_masters [dict create]
+foreach inst [$::eco_block getInsts] {
+  dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
 }
 utl::info FLW 952 "eco: $renamed scan buffers and nets renamed without brackets"
 
@@ -261,7 +269,40 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   eco_report "after ECO round $round"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The global router's incremental mode, which the resizer needs, removes the
+# detailed wires of every net on a swapped cell when it ends (111 nets open
+# in lane run 10e's GDS). A flavor swap keeps footprint and pins, so the
+# swaps are applied again, by master only, to the routed database in a
+# session of its own, and that database is written.
+if { [env_var_equals ECO_ROUTING 0] } {
+  set swaps {}
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $::eco_masters $name] } {
+      utl::error FLW 955 "eco: $name was added by a round without routing"
+    }
+    set master [[$inst getMaster] getName]
+    if { [dict get $::eco_masters $name] ne $master } {
+      lappend swaps $name $master
+    }
+  }
+  if { [llength [$::eco_block getInsts]] != [dict size $::eco_masters] } {
+    utl::error FLW 956 "eco: a round without routing removed cells"
+  }
+  set script $::env(RESULTS_DIR)/5_4_eco_swaps.tcl
+  set file [open $script w]
+  puts $file "read_db $::env(RESULTS_DIR)/5_3_fillcell.odb"
+  puts $file "set renames [list $::eco_renames]"
+  puts $file "set swaps [list $swaps]"
+  puts $file "set output $::env(RESULTS_DIR)/5_route.odb"
+  puts $file "source $::env(FLOW_LIB)/eco_swaps.tcl"
+  close $file
+  utl::info FLW 957 "eco: [expr { [llength $swaps] / 2 }] flavor swaps applied to the routed database"
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script \
+    > $::env(LOG_DIR)/5_4_eco_swaps.log 2>@1
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+}
 
 # The stage's make rule reads this, since the log's pipe hides the exit code.
 close [open $::env(RESULTS_DIR)/5_4_eco.ok w]
