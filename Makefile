@@ -116,7 +116,7 @@ LANE_cts_HASH = $(LANE_CTS_HASH)
 LANE_finish_HASH = $(LANE_FINISH_HASH)
 LANE_CTS_HASH = $(LANE_PLACE_HASH)$(call file_hash,flow/lib/clock.tcl flow/lib/clock_pre.tcl flow/lib/clock_post.tcl flow/lib/scan.tcl flow/lib/scan_leaf.tcl flow/rdo_lane/clock_post.tcl flow/rdo_lane/flow_tree.sdc)$(call config_part,flow/rdo_lane/config.mk,clock tree)
 LANE_ROUTE_HASH = $(LANE_CTS_HASH)$(call file_hash,flow/lib/route_repair.tcl flow/rdo_lane/global_route.tcl)$(call config_part,flow/rdo_lane/config.mk,routing)
-LANE_ECO_HASH = $(LANE_ROUTE_HASH)$(call file_hash,flow/lib/eco.tcl flow/lib/eco_swaps.tcl flow/rdo_lane/eco.sdc)$(call config_part,flow/rdo_lane/config.mk,eco)
+LANE_ECO_HASH = $(LANE_ROUTE_HASH)$(call file_hash,flow/lib/eco.tcl flow/lib/eco_swaps.tcl flow/lib/eco_route.tcl flow/rdo_lane/eco.sdc)$(call config_part,flow/rdo_lane/config.mk,eco)
 LANE_FINISH_HASH = $(LANE_ECO_HASH)$(call config_part,flow/rdo_lane/config.mk,finishing)
 
 $(LANE)/cts.hash: FORCE
@@ -142,8 +142,12 @@ $(LANE)/route.done: $(LANE)/global_route.done
 
 # The ECO reads 5_3_fillcell.odb and writes 5_route.odb, so it can run again.
 $(LANE)/eco.done: $(LANE)/eco.hash $(LANE)/route.done
-	rm -f $(LANE)/results/5_4_eco.ok
+	rm -f $(LANE)/results/5_4_eco.ok $(LANE)/results/5_4_eco.apart
 	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	if test -f $(LANE)/results/5_4_eco.apart; then \
+	  $(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run && \
+	  $(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" ECO_PHASE=report RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_report run; \
+	fi
 	test -f $(LANE)/results/5_4_eco.ok
 	touch $@
 
@@ -207,7 +211,7 @@ $(TOP)/place.done: $(TOP)/global_place.done
 
 TOP_CTS_HASH = $(TOP_PLACE_HASH)$(call file_hash,flow/lib/clock.tcl flow/lib/clock_pre.tcl flow/lib/clock_balance.tcl flow/rdo_top/clock_pre.tcl flow/rdo_top/clock.tcl flow/rdo_top/clock_inputs.tcl flow/rdo_top/flow_tree.sdc)$(call config_part,flow/rdo_top/config.mk,clock tree)
 TOP_ROUTE_HASH = $(TOP_CTS_HASH)$(call file_hash,flow/rdo_top/global_route.tcl flow/rdo_top/route_repair.tcl)$(call config_part,flow/rdo_top/config.mk,routing)
-TOP_ECO_HASH = $(TOP_ROUTE_HASH)$(call file_hash,flow/lib/eco.tcl flow/lib/eco_swaps.tcl)$(call config_part,flow/rdo_top/config.mk,eco)
+TOP_ECO_HASH = $(TOP_ROUTE_HASH)$(call file_hash,flow/lib/eco.tcl flow/lib/eco_swaps.tcl flow/lib/eco_route.tcl)$(call config_part,flow/rdo_top/config.mk,eco)
 TOP_FINISH_HASH = $(TOP_ECO_HASH)$(call file_hash,flow/rdo_top/final.tcl)$(call config_part,flow/rdo_top/config.mk,finishing)
 
 $(TOP)/cts.hash: FORCE $(LANE_VIEWS)/done
@@ -232,8 +236,12 @@ $(TOP)/route.done: $(TOP)/global_route.done
 	touch $@
 
 $(TOP)/eco.done: $(TOP)/eco.hash $(TOP)/route.done
-	rm -f $(TOP)/results/5_4_eco.ok
+	rm -f $(TOP)/results/5_4_eco.ok $(TOP)/results/5_4_eco.apart
 	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	if test -f $(TOP)/results/5_4_eco.apart; then \
+	  $(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run && \
+	  $(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" ECO_PHASE=report RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_report run; \
+	fi
 	test -f $(TOP)/results/5_4_eco.ok
 	touch $@
 

@@ -4,7 +4,11 @@
 # again from the same input. ECO_SDC adds what the level above asks of the
 # block beyond its own constraints.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+if { [env_var_equals ECO_PHASE report] } {
+  load_design 5_4_eco_routed.odb 5_route.sdc
+} else {
+  load_design 5_3_fillcell.odb 5_route.sdc
+}
 set_propagated_clock [all_clocks]
 
 set ::eco_block [ord::get_db_block]
@@ -44,6 +48,23 @@ proc eco_report { title } {
   report_checks -path_delay max -format end -group_path_count 10
   report_checks -path_delay min -format end -group_path_count 10
   report_check_types -max_slew -max_capacitance -violators
+}
+
+# clock sinks over a slew (ps, at any loaded corner)
+proc eco_clock_report { limit } {
+  set over 0
+  set worst 0
+  foreach pin [get_pins -quiet -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if { $slew > $limit } {
+      incr over
+    }
+    if { $slew > $worst } {
+      set worst $slew
+      set name [get_full_name $pin]
+    }
+  }
+  utl::info FLW 970 "eco: $over clock pins over $limit ps, worst [format %.1f $worst] ps at $name"
 }
 
 # every instance's master and place, and every net's pin count
@@ -104,6 +125,12 @@ proc eco_round { round } {
   foreach net $kept {
     $net setDoNotTouch 0
   }
+  eco_reroute $insts_before $nets_before
+}
+
+# New and changed cells are legalized around the others, which stay put,
+# and the nets whose pins changed or moved are routed again.
+proc eco_reroute { insts_before nets_before } {
 
   # New and changed cells are legalized around the others, which stay put.
   set changed {}
@@ -145,6 +172,42 @@ proc eco_round { round } {
       dict set dirty $name $net
     }
   }
+  # Cells beside a new or moved cell get new pin access in the router, and
+  # their old wires can block it: lane ECO 11 stopped on DRT-1231 (a pin
+  # without access point) on a net it had not touched. The signal nets of
+  # every cell within ECO_NEIGHBOUR_UM of a changed one are routed again too.
+  set touched [dict size $dirty]
+  if { [env_var_exists_and_non_empty ECO_NEIGHBOUR_UM] && [llength $changed] > 0 } {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr { round($::env(ECO_NEIGHBOUR_UM) * $dbu) }]
+    set boxes {}
+    foreach inst $changed {
+      set box [$inst getBBox]
+      lappend boxes [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
+        [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
+    }
+    foreach inst [$::eco_block getInsts] {
+      set box [$inst getBBox]
+      set near 0
+      foreach b $boxes {
+        lassign $b x0 y0 x1 y1
+        if { [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1 } {
+          set near 1
+          break
+        }
+      }
+      if { !$near } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" } {
+          dict set dirty [$net getName] $net
+        }
+      }
+    }
+    utl::info FLW 971 "eco: [expr { [dict size $dirty] - $touched }] nets beside changed cells routed again too"
+  }
   set wires 0
   dict for {name net} $dirty {
     set wire [$net getWire]
@@ -156,6 +219,16 @@ proc eco_round { round } {
   utl::info FLW 950 "eco: [llength $changed] cells new or changed, [dict size $dirty] nets to route again, $wires wires removed"
 
   global_route -end_incremental
+
+  # The lane's router took 45 GB beside this session's timing data (lane
+  # ECO 11): with ECO_ROUTE_APART = 1 the database is written with its
+  # global routes, and detailed routing and the report run in sessions of
+  # their own (flow/lib/eco_route.tcl, then this script with ECO_PHASE =
+  # report).
+  if { [env_var_equals ECO_ROUTE_APART 1] } {
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+    return
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
   if { ![design_is_routed] } {
@@ -165,6 +238,89 @@ proc eco_round { round } {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
+}
+
+# Clock leaves whose sinks see more than ECO_CLOCK_SLEW (ps, at any loaded
+# corner). Their driver's own slew was 46 ps where its sinks read up to
+# 118 ps at TT (lane run 10e): the wire, not the driver, sets it, so a larger
+# driver does not cure it (108 ps with BUFx16f). The sinks on the side of the
+# driver with the farthest one get a buffer of the driver's cell at their
+# centre, which halves the wire that each net spans.
+proc eco_clock_slew { limit } {
+  set nets [dict create]
+  foreach pin [get_pins -quiet -hierarchical */CLK] {
+    if { [get_property $pin slew_max] > $limit } {
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net ne "" } {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set split 0
+  dict for {name net} $nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      utl::warn FLW 966 "eco: clock net $name has no single cell driver, left as it is"
+      continue
+    }
+    set dinst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] - dx dy
+    set sides {left {} right {}}
+    set reach {left 0 right 0}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if { [get_property $pin lib_pin_name] ne "CLK" } {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+      set side [expr { $x < $dx ? "left" : "right" }]
+      dict lappend sides $side [list $pin $x $y]
+      set far [expr { abs($x - $dx) + abs($y - $dy) }]
+      if { $far > [dict get $reach $side] } {
+        dict set reach $side $far
+      }
+    }
+    set side [expr { [dict get $reach left] > [dict get $reach right] ? "left" : "right" }]
+    set loads [dict get $sides $side]
+    if { [llength $loads] < 2 } {
+      utl::warn FLW 967 "eco: clock net $name has one sink on its far side, left as it is"
+      continue
+    }
+    set sx 0
+    set sy 0
+    set pins {}
+    foreach load $loads {
+      lassign $load pin x y
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+      lappend pins $pin
+    }
+    set x [expr { $sx / double([llength $loads]) / $dbu }]
+    set y [expr { $sy / double([llength $loads]) / $dbu }]
+    set cell [[$dinst getMaster] getName]
+    insert_buffer -load_pins $pins -buffer_cell $cell -location [list $x $y] \
+      -buffer_name eco_clksplit_$split -net_name eco_clksplit_net_$split
+    utl::info FLW 968 "eco: clock net $name split, [llength $loads] sinks to a $cell at ([format %.1f $x], [format %.1f $y])"
+    incr split
+  }
+  utl::info FLW 969 "eco: $split clock nets split"
+}
+
+# A round with routing after the rounds without: signal nets over the slew
+# and load limits get buffers, clock leaves over ECO_CLOCK_SLEW are split,
+# and hold is repaired again. The nets that the flavor rounds left without
+# wires are routed along with the new ones.
+proc eco_repair_round {} {
+  remove_fillers
+  global_route -start_incremental
+  lassign [eco_snapshot] insts_before nets_before
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+  eco_clock_slew $::env(ECO_CLOCK_SLEW)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -max_iterations $::env(ECO_ITERATIONS) -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_iterations $::env(ECO_ITERATIONS) -verbose
+  eco_reroute $insts_before $nets_before
 }
 
 # The scan stitch names its output buffers and nets after the ports
@@ -247,34 +403,69 @@ proc eco_flavor_round { round } {
   global_route -end_incremental
 }
 
+# The report phase of a round whose detailed routing ran apart: extraction
+# of the routed database, the report, and that database written.
+if { [env_var_equals ECO_PHASE report] } {
+  eco_extract 5_4_eco_repair
+  if { [env_var_exists_and_non_empty ECO_SDC] } {
+    source $::env(ECO_SDC)
+  }
+  eco_report "after the routed repair round"
+  eco_clock_report $::env(ECO_CLOCK_SLEW)
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  close [open $::env(RESULTS_DIR)/5_4_eco.ok w]
+  exit
+}
+
 eco_extract 5_4_eco_0
 if { [env_var_exists_and_non_empty ECO_SDC] } {
   source $::env(ECO_SDC)
 }
 eco_report "routed database, before the ECO"
-
-# Rounds go on until setup and hold are met or ECO_ROUNDS have run. Nets
-# changed in a round are estimated until the next extraction, so a round's
-# repair can fall short.
-for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
-  if { [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 } {
-    break
-  }
-  if { [env_var_equals ECO_ROUTING 0] } {
-    eco_flavor_round $round
-  } else {
-    eco_round $round
-    eco_extract 5_4_eco_$round
-  }
-  eco_report "after ECO round $round"
+if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
+  eco_clock_report $::env(ECO_CLOCK_SLEW)
 }
+
+# With ECO_REPAIR_ROUTED = 1 one round with routing repairs slew, clock
+# leaves, setup and hold together. A flavor round run before it left nets
+# that the resizer could not estimate from the global routes (RSZ-0074).
+if { [env_var_equals ECO_REPAIR_ROUTED 1] } {
+  eco_repair_round
+  if { [env_var_equals ECO_ROUTE_APART 1] } {
+    utl::info FLW 972 "eco: repaired and globally routed; detailed routing runs apart"
+    close [open $::env(RESULTS_DIR)/5_4_eco.apart w]
+    exit
+  }
+  eco_extract 5_4_eco_repair
+  eco_report "after the routed repair round"
+  eco_clock_report $::env(ECO_CLOCK_SLEW)
+} else {
+  # Rounds go on until setup and hold are met or ECO_ROUNDS have run. Nets
+  # changed in a round are estimated until the next extraction, so a round's
+  # repair can fall short.
+  for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
+    if { [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 } {
+      break
+    }
+    if { [env_var_equals ECO_ROUTING 0] } {
+      eco_flavor_round $round
+    } else {
+      eco_round $round
+      eco_extract 5_4_eco_$round
+    }
+    eco_report "after ECO round $round"
+  }
+}
+
 
 # The global router's incremental mode, which the resizer needs, removes the
 # detailed wires of every net on a swapped cell when it ends (111 nets open
 # in lane run 10e's GDS). A flavor swap keeps footprint and pins, so the
 # swaps are applied again, by master only, to the routed database in a
-# session of its own, and that database is written.
-if { [env_var_equals ECO_ROUTING 0] } {
+# session of its own, and that database is written. After a round with
+# routing every net has been routed again, and the database is written as
+# it stands.
+if { [env_var_equals ECO_ROUTING 0] && ![env_var_equals ECO_REPAIR_ROUTED 1] } {
   set swaps {}
   foreach inst [$::eco_block getInsts] {
     set name [$inst getName]

@@ -116,3 +116,15 @@ export ECO_ITERATIONS = 500
 # and was stopped for memory.
 export ECO_ROUNDS = 1
 export ECO_ROUTING = 0
+# In place of those, one round with routing for what a swap cannot cure:
+# five nets of resizer buffers over the slew limit (up to 110 sinks, 440 ps
+# at SS) and clock leaves over 60 ps (118 ps at TT in lane sign-off 3),
+# with setup and hold repaired in the same round. Its detailed routing runs
+# in a session of its own (45 GB beside the ECO session in lane ECO 11),
+# and the nets of cells within 1 um of a changed cell are routed again too
+# (DRT-1231 in lane ECO 11).
+export ECO_REPAIR_ROUTED = 1
+export ECO_ROUTE_APART = 1
+export ECO_NEIGHBOUR_UM = 1.0
+export ECO_SLEW_MARGIN = 10
+export ECO_CLOCK_SLEW = 60
