@@ -38,6 +38,10 @@ lane-route-10     detailed route, GDS    c9d838a  +5.2        0.0       +3.2    
 top-route-13      global route (15)      61da8bf  -269.3      -1.06     +2.3    0         n/r    residual registers on a later clock; two residual bits, lane 2 scan ports fail
 top-route-13      global route (16)      c5e5fdc  -72.9       -0.25     +2.3    0         n/r    resistance-aware global route; 3 endpoints fail before repair
 top-route-13      global route (18)      1697b44  -29.2       -0.14     +0.9    0         n/r    repair keeps its buffers
+lane-signoff-3    sign-off, both modes   c9d838a  +5.2        0         -3.5    n/a       0      111 nets open after the flavor round
+lane-signoff-4    sign-off, both modes   c0dd402  +5.2        0         +3.2    n/a       0      OPEN: 25 pass; size, clocks, electrical open
+lane-eco-11       ECO repair, stopped    record   n/r         n/r       n/r     n/r       n/r    DRT-1231 in trial c; repair phase only since
+top-route-14      global route (19)      c0dd402  -18.3       -0.03     -5.9    0         n/r    views of routed lane 10e; DRT stopped for memory
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
 n/a: not applicable to the stage; n/r: not run yet. From lane-route-4 on the
