@@ -56,7 +56,7 @@ FLOORPLAN_LIB := flow/lib/floorplan.tcl flow/lib/scan.tcl
 LANE_SYNTH_HASH = $(call file_hash,$(LANE_RTL) flow/lib/synth.tcl flow/rdo_lane/flow.sdc constraints/rdo_lane.func.sdc)$(call config_part,flow/rdo_lane/config.mk,synthesis)$(call text_hash,$(SYNTH_DONT_USE))
 LANE_FLOORPLAN_HASH = $(LANE_SYNTH_HASH)$(call file_hash,flow/rdo_lane/die.tcl flow/rdo_lane/floorplan.tcl flow/rdo_lane/pdn.tcl $(FLOORPLAN_LIB))$(call config_part,flow/rdo_lane/config.mk,floorplan)$(call text_hash,$(LAYOUT_DONT_USE))
 LANE_place_HASH = $(LANE_PLACE_HASH)
-LANE_PLACE_HASH = $(LANE_FLOORPLAN_HASH)$(call file_hash,flow/rdo_lane/chains.tcl flow/lib/supplies.tcl)$(call config_part,flow/rdo_lane/config.mk,placement)
+LANE_PLACE_HASH = $(LANE_FLOORPLAN_HASH)$(call file_hash,flow/rdo_lane/chains.tcl flow/lib/supplies.tcl flow/lib/fanout.tcl)$(call config_part,flow/rdo_lane/config.mk,placement)
 
 $(LANE)/synth.hash: FORCE
 	$(call stamp,$@,$(LANE_SYNTH_HASH))

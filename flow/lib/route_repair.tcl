@@ -12,6 +12,9 @@ set slew_margin 0
 if { [env_var_exists_and_non_empty ROUTE_SLEW_MARGIN] } {
   set slew_margin $::env(ROUTE_SLEW_MARGIN)
 }
+if { [env_var_exists_and_non_empty MAX_FANOUT] } {
+  source $::env(FLOW_LIB)/fanout.tcl
+}
 repair_design -slew_margin $slew_margin -verbose
 global_route -start_incremental
 detailed_placement

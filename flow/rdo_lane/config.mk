@@ -77,6 +77,13 @@ export PLACE_DENSITY = 0.56
 export POST_GLOBAL_PLACE_TCL = flow/rdo_lane/chains.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/supplies.tcl
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
+# In lane sign-off 4 five nets of placement-time resizer buffers read up to
+# 440 ps of slew at SS (limit 320 ps) on their sinks and 25 ps at their
+# drivers: a BUFx10 drove 110 sinks over a long, resistive wire that the
+# placement estimate had passed. A fanout limit makes repair split such
+# nets into trees of short wires.
+export MAX_FANOUT = 32
+export PRE_RESIZE_TCL = flow/lib/fanout.tcl
 
 # clock tree
 # Macro clock pins leave the tree builder and join the register tree after
@@ -88,6 +95,11 @@ export FLOW_SDC = flow/rdo_lane/flow_tree.sdc
 export SKIP_REPORT_METRICS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+# The builder's default sink cluster may span 50 um. One such leaf (11
+# flops behind a BUFx8 in u_inv) read 118 ps of clock slew at TT in lane
+# sign-off 4, against 60 ps, and its wire, not the driver, set it. At 25 um
+# a leaf's wire is short enough for about 30 ps.
+export CTS_CLUSTER_DIAMETER = 25
 # Hold inside the lane reads a few ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
