@@ -116,7 +116,8 @@ LANE_cts_HASH = $(LANE_CTS_HASH)
 LANE_finish_HASH = $(LANE_FINISH_HASH)
 LANE_CTS_HASH = $(LANE_PLACE_HASH)$(call file_hash,flow/lib/clock.tcl flow/lib/clock_pre.tcl flow/lib/clock_post.tcl flow/lib/scan.tcl flow/lib/scan_leaf.tcl flow/rdo_lane/clock_post.tcl flow/rdo_lane/flow_tree.sdc)$(call config_part,flow/rdo_lane/config.mk,clock tree)
 LANE_ROUTE_HASH = $(LANE_CTS_HASH)$(call file_hash,flow/lib/route_repair.tcl flow/rdo_lane/global_route.tcl)$(call config_part,flow/rdo_lane/config.mk,routing)
-LANE_ECO_HASH = $(LANE_ROUTE_HASH)$(call file_hash,flow/lib/eco.tcl flow/lib/eco_swaps.tcl flow/lib/eco_route.tcl flow/rdo_lane/eco.sdc)$(call config_part,flow/rdo_lane/config.mk,eco)
+LANE_ROUTE_FIX_HASH = $(LANE_ROUTE_HASH)$(call file_hash,flow/lib/route_fix.tcl flow/lib/clock_split.tcl flow/lib/fanout.tcl)
+LANE_ECO_HASH = $(LANE_ROUTE_FIX_HASH)$(call file_hash,flow/lib/eco.tcl flow/lib/eco_swaps.tcl flow/lib/eco_route.tcl flow/rdo_lane/eco.sdc)$(call config_part,flow/rdo_lane/config.mk,eco)
 LANE_FINISH_HASH = $(LANE_ECO_HASH)$(call config_part,flow/rdo_lane/config.mk,finishing)
 
 $(LANE)/cts.hash: FORCE
@@ -134,9 +135,19 @@ $(LANE)/cts.done: $(LANE)/cts.hash $(LANE)/place.done
 
 $(LANE)/global_route.done: $(LANE)/route.hash $(LANE)/cts.done
 	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-5_1_grt
+	cp $(LANE)/results/5_1_grt.odb $(LANE)/results/5_1_0_grt.odb
 	touch $@
 
-$(LANE)/route.done: $(LANE)/global_route.done
+# Clock leaves split and long wires buffered on the global routes. The step
+# reads 5_1_0_grt.odb and writes 5_1_grt.odb, so it can run again.
+$(LANE)/route_fix.hash: FORCE
+	$(call stamp,$@,$(LANE_ROUTE_FIX_HASH))
+
+$(LANE)/route_fix.done: $(LANE)/route_fix.hash $(LANE)/global_route.done
+	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/lib/route_fix.tcl RUN_LOG_NAME_STEM=5_1_1_route_fix run
+	touch $@
+
+$(LANE)/route.done: $(LANE)/route_fix.done
 	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
@@ -211,7 +222,7 @@ $(TOP)/place.done: $(TOP)/global_place.done
 
 TOP_CTS_HASH = $(TOP_PLACE_HASH)$(call file_hash,flow/lib/clock.tcl flow/lib/clock_pre.tcl flow/lib/clock_balance.tcl flow/rdo_top/clock_pre.tcl flow/rdo_top/clock.tcl flow/rdo_top/clock_inputs.tcl flow/rdo_top/flow_tree.sdc)$(call config_part,flow/rdo_top/config.mk,clock tree)
 TOP_ROUTE_HASH = $(TOP_CTS_HASH)$(call file_hash,flow/rdo_top/global_route.tcl flow/rdo_top/route_repair.tcl)$(call config_part,flow/rdo_top/config.mk,routing)
-TOP_ECO_HASH = $(TOP_ROUTE_HASH)$(call file_hash,flow/lib/eco.tcl flow/lib/eco_swaps.tcl flow/lib/eco_route.tcl)$(call config_part,flow/rdo_top/config.mk,eco)
+TOP_ECO_HASH = $(TOP_ROUTE_HASH)$(call file_hash,flow/lib/eco.tcl flow/lib/eco_swaps.tcl flow/lib/eco_route.tcl flow/lib/clock_split.tcl)$(call config_part,flow/rdo_top/config.mk,eco)
 TOP_FINISH_HASH = $(TOP_ECO_HASH)$(call file_hash,flow/rdo_top/final.tcl)$(call config_part,flow/rdo_top/config.mk,finishing)
 
 $(TOP)/cts.hash: FORCE $(LANE_VIEWS)/done

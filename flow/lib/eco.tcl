@@ -12,6 +12,7 @@ if { [env_var_equals ECO_PHASE report] } {
 set_propagated_clock [all_clocks]
 
 set ::eco_block [ord::get_db_block]
+source $::env(FLOW_LIB)/clock_split.tcl
 # Extraction drops the router's patch shapes from the database, and a
 # database written after it lost them (29,281 M2 min-area misses in lane
 # sign-off 1). The routing is therefore extracted in a session of its own,
@@ -240,72 +241,6 @@ proc eco_reroute { insts_before nets_before } {
   check_placement -verbose
 }
 
-# Clock leaves whose sinks see more than ECO_CLOCK_SLEW (ps, at any loaded
-# corner). Their driver's own slew was 46 ps where its sinks read up to
-# 118 ps at TT (lane run 10e): the wire, not the driver, sets it, so a larger
-# driver does not cure it (108 ps with BUFx16f). The sinks on the side of the
-# driver with the farthest one get a buffer of the driver's cell at their
-# centre, which halves the wire that each net spans.
-proc eco_clock_slew { limit } {
-  set nets [dict create]
-  foreach pin [get_pins -quiet -hierarchical */CLK] {
-    if { [get_property $pin slew_max] > $limit } {
-      set net [get_nets -quiet -of_objects $pin]
-      if { $net ne "" } {
-        dict set nets [get_full_name $net] $net
-      }
-    }
-  }
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set split 0
-  dict for {name net} $nets {
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if { [llength $driver] != 1 } {
-      utl::warn FLW 966 "eco: clock net $name has no single cell driver, left as it is"
-      continue
-    }
-    set dinst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    lassign [[sta::sta_to_db_pin $driver] getAvgXY] - dx dy
-    set sides {left {} right {}}
-    set reach {left 0 right 0}
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      if { [get_property $pin lib_pin_name] ne "CLK" } {
-        continue
-      }
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
-      set side [expr { $x < $dx ? "left" : "right" }]
-      dict lappend sides $side [list $pin $x $y]
-      set far [expr { abs($x - $dx) + abs($y - $dy) }]
-      if { $far > [dict get $reach $side] } {
-        dict set reach $side $far
-      }
-    }
-    set side [expr { [dict get $reach left] > [dict get $reach right] ? "left" : "right" }]
-    set loads [dict get $sides $side]
-    if { [llength $loads] < 2 } {
-      utl::warn FLW 967 "eco: clock net $name has one sink on its far side, left as it is"
-      continue
-    }
-    set sx 0
-    set sy 0
-    set pins {}
-    foreach load $loads {
-      lassign $load pin x y
-      set sx [expr { $sx + $x }]
-      set sy [expr { $sy + $y }]
-      lappend pins $pin
-    }
-    set x [expr { $sx / double([llength $loads]) / $dbu }]
-    set y [expr { $sy / double([llength $loads]) / $dbu }]
-    set cell [[$dinst getMaster] getName]
-    insert_buffer -load_pins $pins -buffer_cell $cell -location [list $x $y] \
-      -buffer_name eco_clksplit_$split -net_name eco_clksplit_net_$split
-    utl::info FLW 968 "eco: clock net $name split, [llength $loads] sinks to a $cell at ([format %.1f $x], [format %.1f $y])"
-    incr split
-  }
-  utl::info FLW 969 "eco: $split clock nets split"
-}
-
 # A round with routing after the rounds without: signal nets over the slew
 # and load limits get buffers, clock leaves over ECO_CLOCK_SLEW are split,
 # and hold is repaired again. The nets that the flavor rounds left without
@@ -315,7 +250,7 @@ proc eco_repair_round {} {
   global_route -start_incremental
   lassign [eco_snapshot] insts_before nets_before
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
-  eco_clock_slew $::env(ECO_CLOCK_SLEW)
+  clock_split $::env(ECO_CLOCK_SLEW) eco
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -max_iterations $::env(ECO_ITERATIONS) -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
