@@ -42,9 +42,13 @@ lane-signoff-3    sign-off, both modes   c9d838a  +5.2        0         -3.5    
 lane-signoff-4    sign-off, both modes   c0dd402  +5.2        0         +3.2    n/a       0      OPEN: 25 pass; size, clocks, electrical open
 lane-eco-11       ECO repair, stopped    record   n/r         n/r       n/r     n/r       n/r    DRT-1231 in trial c; repair phase only since
 top-route-14      global route (19)      c0dd402  -18.3       -0.03     -5.9    0         n/r    views of routed lane 10e; DRT stopped for memory
+lane-route-11     global route           3e76ae6  +3.7        0.0       -18.3   0         n/r    fanout limit 32; 45 clock pins over 60 ps at TT
+lane-route-11     route fix (trial d)    2e63380  +5.0        0.0       +9.7    warned    n/r    14 leaves split; no slew pin over, clock 50.3 ps TT
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
-n/a: not applicable to the stage; n/r: not run yet. From lane-route-4 on the
+n/a: not applicable to the stage; n/r: not run yet; warned: the incremental
+global router reported congestion (GRT-0115) that was not measured.
+From lane-route-4 on the
 figures are with propagated clocks, from the stage's own log (setup and hold
 at SS and FF, the flow's margins of 5 and 10 ps included). From lane-route-5
 on they are from extracted parasitics: the ECO stage's report, or the

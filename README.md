@@ -20,7 +20,7 @@ that cover them). Runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures are from the runs named, on the commits given (e9c561f for CI; a
+Figures are from the runs named, on the commits given (3e76ae6 for CI; a
 run's commit of "record" is the commit that adds its record). The lane
 has been routed to GDS and run through the whole sign-off four times. The
 last two ran on lane run 10e, laid out from the synthesis that maps arrays
@@ -44,7 +44,7 @@ not signed off.
 | placed setup at SS, 909 ps | WNS no worse than -45 ps | lane -7.2 ps; top -67.1 ps on three lane 2 scan ports (missed) | lane run 3, 44c75a9; top run 3, 0cec87a |
 | setup and hold, routed lane (sign-off) | met at SS and FF, 5% OCV | met: 36 of 36 setup and hold items at SS, TT and FF in both modes (lane run 10e); sign-off 3 on the database with 111 open nets read hold -3.5 ps at FF | `runs/lane-signoff-4.rst`, c0dd402; `runs/lane-signoff-3.rst` |
 | slew, routed lane (sign-off) | 320 ps at SS | 172 pins over at SS, worst 440.8 ps, on five nets of resizer buffers whose wires set the slew (missed); 124 in sign-off 3 | `runs/lane-signoff-4.rst`, c0dd402 |
-| lane after global route (flow) | met | setup +5.1 ps, TNS 0, hold +9.8 ps with the 10 ps margin, no overflow (placement at density 0.56, chains by leaf net) | lane run 10e, c9d838a |
+| lane after global route (flow) | met | setup +5.0 ps, TNS 0, hold +9.7 ps with the 10 ps margin, no slew violator, worst clock pin 50.3 ps at TT, after the route fix; incremental routes with congestion reported (GRT-0115) | lane run 11, 2e63380 |
 | top after global route (flow) | met | setup -18.3 ps after repair (TNS -34.5 ps), hold -5.9 ps, no overflow, with the views of routed lane run 10e (missed); -29.2 ps in top run 18 with views after the lane's tree | top run 19, c0dd402; top run 18, 1697b44 |
 | top routed, extracted (ECO stage report) | met | setup -95.5 ps, hold +1.2 ps, 2 router violations | top run 9, 41a3941 |
 | lane detailed route | no violation | 0 violations after 13 iterations, 5 h 17 min, 43.2 GB (run 10e); 0 after 22 iterations, 4 h 06 min (run 5) | `runs/lane-route-10.rst`, c9d838a; lane run 5, f5a3b4a |
@@ -84,8 +84,10 @@ Open items, each with its figure and cause in `runs/` and a row in
 `signoff/pending`:
 
 - The lane is five times the planned size (130,306 cells at synthesis
-  against an estimate of 26,000), mostly the transform engines' input buffer
-  and 32-wide registers. The lane outline is about 265 um wide, not 90 um.
+  against an estimate of 26,000). The two transform engines' own logic holds
+  57,055 of them, mostly their two-slot term buffers and the multiplexers
+  that fill and read them, and their butterflies, MACs and schedules
+  another 38,464 (lane run 11). The lane outline is about 265 um wide, not 90 um.
 - The routed lane misses the slew limit on 172 pins at SS (worst 440.8 ps)
   and the clock-slew limit on 11 clock pins at TT (117.97 ps against 60).
   Both sit behind resistive wires, not weak drivers: a BUFx10 with 110
@@ -96,6 +98,14 @@ Open items, each with its figure and cause in `runs/` and a row in
   65 minutes of detailed routing at 45 GB, and the round now routes the
   neighbours' nets again too and runs the router in a session of its own.
   Its repair phase has run; its routing has not (`runs/lane-eco-11.rst`).
+  The flow now prevents both before detailed routing: design repair has a
+  fanout limit of 32, and a step on the global routes
+  (`flow/lib/route_fix.tcl`) splits clock leaves over 60 ps and repairs slew
+  and timing again. On lane run 11's global-route estimate that step took
+  the worst clock pin from 409.9 to 50.3 ps at TT, left no signal pin over
+  320 ps, and ended at setup +5.0 ps and hold +9.7 ps
+  (`runs/lane-route-11.rst`). Run 11 has not been detail-routed or
+  extracted yet, so these are estimates.
 - The lane's detailed routing takes 5 h 17 min and 43.2 GB at 8 threads
   (run 10e, 13 iterations), and the router in an ECO round of the lane
   about as much memory, so neither can share the machine with another
