@@ -128,14 +128,13 @@ export ECO_ITERATIONS = 500
 # and was stopped for memory.
 export ECO_ROUNDS = 1
 export ECO_ROUTING = 0
-# In place of those, one round with routing for what a swap cannot cure:
-# five nets of resizer buffers over the slew limit (up to 110 sinks, 440 ps
-# at SS) and clock leaves over 60 ps (118 ps at TT in lane sign-off 3),
-# with setup and hold repaired in the same round. Its detailed routing runs
-# in a session of its own (45 GB beside the ECO session in lane ECO 11),
-# and the nets of cells within 1 um of a changed cell are routed again too
-# (DRT-1231 in lane ECO 11).
-export ECO_REPAIR_ROUTED = 1
+# A round with routing for what a swap cannot cure (ECO_REPAIR_ROUTED = 1:
+# buffers on slew misses, clock leaves over ECO_CLOCK_SLEW split, setup and
+# hold repaired, its detailed routing in a session of its own) needs the
+# whole machine for its router (45 GB in lane ECO 11). The same repairs now
+# run on the global routes before detailed routing (flow/lib/route_fix.tcl),
+# so the round stays off.
+export ECO_REPAIR_ROUTED = 0
 export ECO_ROUTE_APART = 1
 export ECO_NEIGHBOUR_UM = 1.0
 export ECO_SLEW_MARGIN = 10
