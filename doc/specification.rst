@@ -461,6 +461,14 @@ beside its pins, driven from the net above the leaf that clocks its nearest
 flop, so that it is clocked with that leaf and no leaf net is stretched to
 reach it.
 
+The tree builder can still leave a leaf strung along a row. Behind the
+clock gate of 679 registers in ``u_inv`` one leaf of 30 flops ran 90 um at
+410 ps of slew at TT, against the 60 ps limit (``runs/lane-route-11.rst``).
+Such leaves are split once the lane is globally routed, before detailed
+routing: the sinks on the far side of the driver get a buffer of the
+driver's cell at their centre, up to three times, until no clock pin reads
+over 60 ps at SS (``flow/lib/route_fix.tcl``).
+
 At the top, a lane's registers sit about 480 ps behind its ``clk`` pin at SS.
 Left among the tree builder's sinks, the lanes and the top's clock gates
 form its macro tree, and it delays the register tree to the lanes' largest
