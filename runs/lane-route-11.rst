@@ -123,12 +123,29 @@ worst clock pin slew at TT (ps)        409.9            50.3
 signal pins over 320 ps at TT          39               0
 =====================================  ===============  ===============
 
+Detailed routing
+----------------
+
+The route-fix database was detail-routed alone at 10 threads
+(``make RUN=base NUM_CORES=10 route-lane``, commit 2e63380). The first
+iterations, against run 10e at 8 threads on the earlier machine:
+
+.. code-block:: text
+
+   iteration   violations   elapsed    (run 10e)
+   0           60,359       0:33:39    58,837   1:02:49
+   1           13,102       0:50:30    11,572   1:30:02
+   2           10,660       0:38:51    10,013   1:10:13
+   peak memory 44.4 GB (run 10e: 43.2 GB)
+
+The router had not finished when this record was written, so the routed
+violation count, the extracted slack and slew, and the clock slew after
+extraction are not known yet.
+
 Not checked yet
 ---------------
 
 The incremental router warned of congestion (GRT-0115) at the last two
-legalizations, around hold buffers at macro pins, and the size of that
-congestion was not measured. Whether the detailed router clears it, and
-how the fixed nets read once extracted, is known only after detailed
-routing, which started at 10 threads after this step. Whether the 25 um
-cluster limit helped at all is not separated from the split.
+legalizations of the route fix, around hold buffers at macro pins, and the
+size of that congestion was not measured. Whether the 25 um cluster limit
+helped at all is not separated from the split.

@@ -109,7 +109,9 @@ Open items, each with its figure and cause in `runs/` and a row in
 - The lane's detailed routing takes 5 h 17 min and 43.2 GB at 8 threads
   (run 10e, 13 iterations), and the router in an ECO round of the lane
   about as much memory, so neither can share the machine with another
-  large run.
+  large run. Lane run 11's detailed routing, at 10 threads on a faster
+  machine, took 2 h 03 min for its first three iterations (10,660
+  violations left, 44.4 GB) and had not finished at this commit.
 - The top misses setup on its long crossings, by less than before. The
   residual registers take a later clock (`flow/rdo_top/clock_inputs.tcl`),
   the lane's chains start and end beside its port window, and the top's
