@@ -44,7 +44,7 @@ lane-eco-11       ECO repair, stopped    record   n/r         n/r       n/r     
 top-route-14      global route (19)      c0dd402  -18.3       -0.03     -5.9    0         n/r    views of routed lane 10e; DRT stopped for memory
 lane-route-11     global route           3e76ae6  +3.7        0.0       -18.3   0         n/r    fanout limit 32; 45 clock pins over 60 ps at TT
 lane-route-11     route fix (trial d)    2e63380  +5.0        0.0       +9.7    warned    n/r    14 leaves split; no slew pin over, clock 50.3 ps TT
-lane-route-11     detailed route, 3 it.  2e63380  n/r         n/r       n/r     n/a       10660  10 threads, 44.4 GB; not finished at this record
+lane-route-11     detailed route, GDS    1fbe37c  +5.3        0.0       +1.2    n/a       0      0 violations, 3 h 13 min, 44.4 GB; no slew pin over (ECO report)
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
 n/a: not applicable to the stage; n/r: not run yet; warned: the incremental

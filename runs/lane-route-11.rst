@@ -123,24 +123,53 @@ worst clock pin slew at TT (ps)        409.9            50.3
 signal pins over 320 ps at TT          39               0
 =====================================  ===============  ===============
 
-Detailed routing
-----------------
+Detailed routing, ECO and GDS
+-----------------------------
 
 The route-fix database was detail-routed alone at 10 threads
-(``make RUN=base NUM_CORES=10 route-lane``, commit 2e63380). The first
-iterations, against run 10e at 8 threads on the earlier machine:
+(``make RUN=base NUM_CORES=10 route-lane``, commit 2e63380), then taken
+through the ECO stage (one threshold-flavor round, commit 1fbe37c) and
+finishing to GDS, and its views were written one corner a session.
 
 .. code-block:: text
 
-   iteration   violations   elapsed    (run 10e)
+   iteration   violations   elapsed    (run 10e at 8 threads)
    0           60,359       0:33:39    58,837   1:02:49
    1           13,102       0:50:30    11,572   1:30:02
    2           10,660       0:38:51    10,013   1:10:13
-   peak memory 44.4 GB (run 10e: 43.2 GB)
+   3              940       0:23:23       924
+   4 to 11     201, 71, 64, 64, 5, 1, 1, 0
+   total: 3:13:04, peak 44.4 GB, wirelength 966,019 um
 
-The router had not finished when this record was written, so the routed
-violation count, the extracted slack and slew, and the clock slew after
-extraction are not known yet.
+The ECO stage's report with extracted parasitics
+(``build/flow-lane/base/logs/5_4_eco.log``):
+
+.. code-block:: text
+
+   routed database, before the ECO: worst slack max -17.2, min 1.2, tns max -236.5
+   [INFO FLW-0970] eco: 2 clock pins over 60 ps, worst 62.6 ps at u_inv/u_core/queue_data[0][45]$_DFFE_PP_/CLK
+   [INFO FLW-0954] eco: 0 of 0 drivers of slew misses swapped to SLVT
+   after ECO round 1:               worst slack max 5.3, min 1.2, tns max 0.0
+   [INFO FLW-0965] eco swaps: 43 cells swapped, every signal net routed
+
+Against run 10e, whose ECO report read 187 pins over the slew limit
+(worst 470.5 ps) and a clock leaf at 118 ps at TT, the extracted lane has
+no slew miss at SS and FF, and two clock pins at 62.6 ps with both corners
+loaded, where the ECO report takes the larger. The finished lane has
+137,026 cells (no macros, taps or fill), 16.1% of them SLVT.
+
+=====================================  ===============  ===============
+figure, extracted (ECO report)         run 10e          run 11
+=====================================  ===============  ===============
+setup before / after the ECO (ps)      -22.0 / +5.2     -17.2 / +5.3
+hold (ps)                              +3.2             +1.2
+slew pins over 320 ps                  187              0
+worst clock pin slew (ps)              118 at TT        62.6, SS or FF
+detailed routing                       5:16:36, 8 thr.  3:13:04, 10 thr.
+=====================================  ===============  ===============
+
+Lane sign-off 5 was started on this database after this record was
+written.
 
 Not checked yet
 ---------------

@@ -10,7 +10,7 @@ placed four times in the L-shaped top (`rdo_top`).
 
 ![The top after its clock tree: four lanes in an L, the top region and its two winner macros](doc/images/top_placed.png)
 
-*The top after its clock tree in run 4 (attempt e, flow of commit 6be396c), 824.3 x 295.9 um with the notch cut away: lanes 0, 1 and 2 along the bottom, lane 3 and the top region above, the winner macros along the notch. Drawn by `scripts/layout_picture.py`. The lane of run 10e as finished (flow of commit c0dd402), 264.8 x 142.6 um with its eight macros on the short edges, is in [doc/images/lane_routed.png](doc/images/lane_routed.png); the lane of run 9 after global routing (commit 13dbe42) in [doc/images/lane_placed.png](doc/images/lane_placed.png).*
+*The top after its clock tree in run 4 (attempt e, flow of commit 6be396c), 824.3 x 295.9 um with the notch cut away: lanes 0, 1 and 2 along the bottom, lane 3 and the top region above, the winner macros along the notch. Drawn by `scripts/layout_picture.py`. The lane of run 11 as finished (flow of commit 1fbe37c), 264.8 x 142.6 um with its eight macros on the short edges, is in [doc/images/lane_routed.png](doc/images/lane_routed.png); the lane of run 9 after global routing (commit 13dbe42) in [doc/images/lane_placed.png](doc/images/lane_placed.png).*
 
 The design is described in [doc/specification.rst](doc/specification.rst)
 (the specification, with its floorplan and clocking),
@@ -47,8 +47,8 @@ not signed off.
 | lane after global route (flow) | met | setup +5.0 ps, TNS 0, hold +9.7 ps with the 10 ps margin, no slew violator, worst clock pin 50.3 ps at TT, after the route fix; incremental routes with congestion reported (GRT-0115) | lane run 11, 2e63380 |
 | top after global route (flow) | met | setup -18.3 ps after repair (TNS -34.5 ps), hold -5.9 ps, no overflow, with the views of routed lane run 10e (missed); -29.2 ps in top run 18 with views after the lane's tree | top run 19, c0dd402; top run 18, 1697b44 |
 | top routed, extracted (ECO stage report) | met | setup -95.5 ps, hold +1.2 ps, 2 router violations | top run 9, 41a3941 |
-| lane detailed route | no violation | 0 violations after 13 iterations, 5 h 17 min, 43.2 GB (run 10e); 0 after 22 iterations, 4 h 06 min (run 5) | `runs/lane-route-10.rst`, c9d838a; lane run 5, f5a3b4a |
-| routed lane, extracted (ECO stage report) | met, slew 320 ps | setup +5.2 ps (-22.0 ps before the flavor round), hold +3.2 ps, 187 pins over the slew limit, worst 470.5 ps (missed); the round with routing for slew has not completed | lane run 10e, c9d838a; `runs/lane-eco-11.rst` |
+| lane detailed route | no violation | 0 violations after 12 iterations, 3 h 13 min at 10 threads, 44.4 GB (run 11); 5 h 17 min at 8 threads on an earlier machine (run 10e) | `runs/lane-route-11.rst`, 2e63380; `runs/lane-route-10.rst`, c9d838a |
+| routed lane, extracted (ECO stage report) | met, slew 320 ps | setup +5.3 ps (-17.2 ps before the flavor round), hold +1.2 ps, no pin over the slew limit, 2 clock pins at 62.6 ps with SS and FF loaded (run 11); run 10e read 187 slew pins over | `runs/lane-route-11.rst`, 1fbe37c |
 | lane DRC and LVS | no class of error beyond a stock block's | DRC PASS 3 of 3 (sign-off 3), LVS PASS 7 of 7 with every net routed (sign-off 4); sign-off 3 found 111 nets open, left by the flavor round | `runs/lane-signoff-3.rst`, c9d838a; `runs/lane-signoff-4.rst`, c0dd402 |
 | lane clock tree | port registers within 30 ps of the mean, slew 60 ps at TT | -18.7 to +21.9 ps at SS, mean insertion 419.4 ps at SS; slew 118.0 ps at TT on one leaf (missed; sign-off: 117.97 ps, 11 pins) | `scripts/clock_tree.tcl` and `runs/lane-signoff-4.rst`, lane run 10e, c0dd402 |
 | cost path | within 5 cycles | 3 register stages and a 2-cycle grant wait: 5 | `scripts/cost_path.py`, 0cec87a |
@@ -104,14 +104,15 @@ Open items, each with its figure and cause in `runs/` and a row in
   and timing again. On lane run 11's global-route estimate that step took
   the worst clock pin from 409.9 to 50.3 ps at TT, left no signal pin over
   320 ps, and ended at setup +5.0 ps and hold +9.7 ps
-  (`runs/lane-route-11.rst`). Run 11 has not been detail-routed or
-  extracted yet, so these are estimates.
+  (`runs/lane-route-11.rst`). Run 11 was then routed with no router
+  violation, and its ECO report with extracted parasitics reads no slew
+  miss, setup +5.3 ps and hold +1.2 ps. Its sign-off has not finished at
+  this commit, so the sign-off figures above are still those of run 10e.
 - The lane's detailed routing takes 5 h 17 min and 43.2 GB at 8 threads
   (run 10e, 13 iterations), and the router in an ECO round of the lane
   about as much memory, so neither can share the machine with another
-  large run. Lane run 11's detailed routing, at 10 threads on a faster
-  machine, took 2 h 03 min for its first three iterations (10,660
-  violations left, 44.4 GB) and had not finished at this commit.
+  large run. Lane run 11's detailed routing took 3 h 13 min and 44.4 GB
+  at 10 threads on a faster machine.
 - The top misses setup on its long crossings, by less than before. The
   residual registers take a later clock (`flow/rdo_top/clock_inputs.tcl`),
   the lane's chains start and end beside its port window, and the top's
