@@ -178,3 +178,14 @@ The incremental router warned of congestion (GRT-0115) at the last two
 legalizations of the route fix, around hold buffers at macro pins, and the
 size of that congestion was not measured. Whether the 25 um cluster limit
 helped at all is not separated from the split.
+
+Lane sign-off 5
+---------------
+
+``signoff run signoff/rdo_lane.toml -j 8 --record`` on this database gave
+``SIGNOFF FAIL rdo_lane (not signed off): 25 passed; failed: clocks,
+electrical; open: size``. The clocks and electrical checks failed only
+because their pending rows were stale ("nothing fails under the pending
+row"). Slew, load and clock slew pass, so both rows are removed. Size stays
+open at 118,960 cells against 78,000. Every other check passes, among them
+slack 36 of 36, drc, lvs, routing, ir, power and mutants.

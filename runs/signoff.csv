@@ -4,15 +4,15 @@ rdo_lane,bench_cycles_per_8x8,96
 rdo_lane,bench_multipliers,4
 rdo_lane,bench_res_beats_per_8x8,8
 rdo_lane,bench_res_cycles_per_8x8,8
-rdo_lane,cell_area_um2,17906.6
+rdo_lane,cell_area_um2,18261.8
 rdo_lane,core_area_um2,36876.9
 rdo_lane,die_area_um2,37752.2
 rdo_lane,excepted_endpoints,0
 rdo_lane,exceptions,2
-rdo_lane,hold_slack_ns,0.003196
+rdo_lane,hold_slack_ns,0.001192
 rdo_lane,period_ns,0.909
-rdo_lane,power_mw,95.1635
-rdo_lane,setup_slack_ns,0.005206
+rdo_lane,power_mw,94.8334
+rdo_lane,setup_slack_ns,0.005325
 rdo_lane,synth_cells,130306
 rdo_lane,timed_endpoints,64250
-rdo_lane,wire_length_um,918455
+rdo_lane,wire_length_um,966020
