@@ -373,8 +373,9 @@ outline as a polygon, so rows and pins follow the L.
           |  lane 3   |  top  |    notch: entropy coder
           |   (MY)    |  (T)  |
           |           |  wl   |<-- lvl_ out (vertical inner edge)
+          |           |       |<-- rt_ in (vertical inner edge, above the corner)
      y=H/2+-----------+-------+------------------------+
-          |  lane 0   |  lane 1    |  lane 2           |  ^ rt_ in near the corner
+          |  lane 0   |  lane 1    |  lane 2           |
           |   (MY)    |   (R0)     |   (R0)            |
      y=0  +-----------+------------+-------------------+
           x=0   ^ s_axi_ in      x=W/2                 x=W
@@ -408,7 +409,7 @@ pins                      edge
 ========================  =============================================
 res_                      west, beside lane 3, every twelfth M6 track
 lvl_                      notch, vertical inner edge
-rt_                       notch, horizontal inner edge near the corner
+rt_                       notch, vertical inner edge above the corner
 s_axi_                    south, below the lane 0 / lane 1 channel
 clk, aclk, rst_n, aresetn notch inner corner
 scan_                     north, above T

@@ -168,8 +168,8 @@ worst clock pin slew (ps)              118 at TT        62.6, SS or FF
 detailed routing                       5:16:36, 8 thr.  3:13:04, 10 thr.
 =====================================  ===============  ===============
 
-Lane sign-off 5 was started on this database after this record was
-written.
+Lane sign-offs 5 and 6 ran on this database after this record was
+written (below).
 
 Not checked yet
 ---------------
@@ -187,5 +187,18 @@ Lane sign-off 5
 electrical; open: size``. The clocks and electrical checks failed only
 because their pending rows were stale ("nothing fails under the pending
 row"). Slew, load and clock slew pass, so both rows are removed. Size stays
-open at 118,960 cells against 78,000. Every other check passes, among them
+open at 118,965 cells against 78,000. Every other check passes, among them
 slack 36 of 36, drc, lvs, routing, ir, power and mutants.
+
+Lane sign-off 6
+---------------
+
+With the stale rows gone, ``signoff run signoff/rdo_lane.toml -j 6`` on
+the same database (commit 8eaabd1) gave ``SIGNOFF OPEN rdo_lane (not
+signed off): 28 passed; open: size`` in 46 minutes. Setup is +5.3 ps at SS
+and hold +1.2 ps at FF, as in sign-off 5. Port registers sit at most
+31.7 ps from the mean clock arrival at SS, within sign-off's 45.45 ps.
+``scripts/clock_tree.tcl`` holds them to the stricter 30 ps of the two
+readings of the limit, and reads one register (``cfg_lambda_q[3]``) at
++31.7 ps at SS, so it fails at SS and passes at TT (+26.6 ps) and FF
+(+23.8 ps). Its worst clock-pin slew is 51.2 ps at TT.

@@ -304,7 +304,7 @@ def top(design, settings):
     rules = [
         ("res_", lambda x0, y0, x1, y1: abs(x0 - lx) < 0.01 and y0 >= lane3[1] and y1 <= lane3[3]),
         ("lvl_", lambda x0, y0, x1, y1: abs(x1 - mid_x) < 0.01 and y0 >= mid_y),
-        ("rt_", lambda x0, y0, x1, y1: abs(y1 - mid_y) < 0.01 and mid_x <= x0 <= mid_x + 40),
+        ("rt_", lambda x0, y0, x1, y1: abs(x1 - mid_x) < 0.01 and mid_y <= y0 <= mid_y + 40),
         ("s_axi_", lambda x0, y0, x1, y1: abs(y0 - ly) < 0.01 and lane0[2] - 20 <= x0 <= lane1[0] + 20),
         ("scan_", lambda x0, y0, x1, y1: abs(y1 - uy) < 0.01 and lane3[2] <= x0 <= mid_x),
         ("", lambda x0, y0, x1, y1: abs(x1 - mid_x) + abs(y0 - mid_y) < 20 and x1 <= mid_x + 0.01

@@ -84,9 +84,13 @@ set winners_ly [fp_um [[[lindex $winners end] getBBox] yMin]]
 lappend rest {*}[fp_pins_along [fp_ports_in_order {lvl_valid lvl_ready lvl_last lvl_tag lvl_candidate lvl_cost lvl_data}] \
   M6 east $notch_x $winners_ly $die_uy]
 
-# rate tables near the corner
+# Rate tables enter on the vertical inner edge, just above the corner, at
+# every fourth M6 track. On the horizontal edge their wires joined lane 2's
+# in the strip above lane 1 and overflowed where it turns into T (top run 20).
+dict set ::fp_tracks M6 [list 0.016 0.128]
 lappend rest {*}[fp_pins_along [fp_ports_in_order {rt_valid rt_ready rt_last rt_data}] \
-  M7 north $notch_y [expr { $notch_x + 1.0 }] $die_ux]
+  M6 east $notch_x [expr { $region_ly + 1.0 }] [expr { $winners_ly - 2.0 }]]
+set ::fp_tracks $tracks
 
 # AXI4-Lite under the lane 0 / lane 1 channel
 set axi [fp_ports_in_order {s_axi_aw s_axi_w s_axi_b s_axi_ar s_axi_r}]

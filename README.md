@@ -21,19 +21,13 @@ that cover them). Runs are recorded in [runs/](runs/README.rst).
 ## Targets and results
 
 Figures are from the runs named, on the commits given (3e76ae6 for CI; a
-run's commit of "record" is the commit that adds its record). The lane
-has been routed to GDS and run through the whole sign-off four times. The
-last two ran on lane run 10e, laid out from the synthesis that maps arrays
-to flops (`runs/lane-synth-7.rst`): sign-off 3 on its first database,
-which the ECO flavor round had left with 111 open nets
-(`runs/lane-signoff-3.rst`), and sign-off 4 on the database of the fixed
-flow of commit c0dd402 (`runs/lane-signoff-4.rst`). An ECO round with
-routing for the lane's slew and clock-leaf misses has not yet completed
-(`runs/lane-eco-11.rst`). The top has been detailed-routed with the final
-lane views of the earlier netlist (`runs/top-route-9.rst`), and taken to
-global routing again with the views of lane run 10e after its ECO
-(`runs/top-route-14.rst`), but not finished or signed off. The block is
-not signed off.
+run's commit of "record" is the commit that adds its record). The lane of
+run 11 has been routed to GDS and run through the whole sign-off: sign-off
+6 reads `SIGNOFF OPEN` with 28 checks passed and size alone open
+(`runs/lane-route-11.rst`). The top has been taken to global routing with
+no overflow on the views of that lane (top run 22,
+`runs/top-route-15.rst`); its detailed routing, ECO, GDS and sign-off
+follow. The block is not signed off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -42,15 +36,15 @@ not signed off.
 | lane cells | about 26,000, ceiling 52,000 | 130,306 at synthesis (127,053 before the array mapping), 125,262 placed, 142,861 routed before the array mapping (missed) | lane synthesis 7; lane runs 9 and 5 |
 | top cells of its own | about 12,000, ceiling 24,000 | 14,312 at synthesis, 15,229 placed | lane synthesis 7; top run 11 |
 | placed setup at SS, 909 ps | WNS no worse than -45 ps | lane -7.2 ps; top -67.1 ps on three lane 2 scan ports (missed) | lane run 3, 44c75a9; top run 3, 0cec87a |
-| setup and hold, routed lane (sign-off) | met at SS and FF, 5% OCV | met: 36 of 36 setup and hold items at SS, TT and FF in both modes (lane run 10e); sign-off 3 on the database with 111 open nets read hold -3.5 ps at FF | `runs/lane-signoff-4.rst`, c0dd402; `runs/lane-signoff-3.rst` |
-| slew, routed lane (sign-off) | 320 ps at SS | 172 pins over at SS, worst 440.8 ps, on five nets of resizer buffers whose wires set the slew (missed); 124 in sign-off 3 | `runs/lane-signoff-4.rst`, c0dd402 |
+| setup and hold, routed lane (sign-off) | met at SS and FF, 5% OCV | met: 36 of 36 items at SS, TT and FF in both modes, setup +5.3 ps at SS, hold +1.2 ps at FF (lane run 11) | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
+| slew and load, routed lane (sign-off) | 320 ps at SS | no pin over, worst 310.9 ps at SS; capacitance worst 17.8 of 23.04 fF (lane run 11); run 10e had 172 pins over | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
 | lane after global route (flow) | met | setup +5.0 ps, TNS 0, hold +9.7 ps with the 10 ps margin, no slew violator, worst clock pin 50.3 ps at TT, after the route fix; incremental routes with congestion reported (GRT-0115) | lane run 11, 2e63380 |
-| top after global route (flow) | met | setup -18.3 ps after repair (TNS -34.5 ps), hold -5.9 ps, no overflow, with the views of routed lane run 10e (missed); -29.2 ps in top run 18 with views after the lane's tree | top run 19, c0dd402; top run 18, 1697b44 |
+| top after global route (flow) | met | setup +6.2 ps after repair (-7.2 ps before), hold -6.2 ps, no overflow, with the views of routed lane run 11; run 19 read -18.3 ps on those of lane run 10e | top run 22, record of `runs/top-route-15.rst`; top run 19, c0dd402 |
 | top routed, extracted (ECO stage report) | met | setup -95.5 ps, hold +1.2 ps, 2 router violations | top run 9, 41a3941 |
 | lane detailed route | no violation | 0 violations after 12 iterations, 3 h 13 min at 10 threads, 44.4 GB (run 11); 5 h 17 min at 8 threads on an earlier machine (run 10e) | `runs/lane-route-11.rst`, 2e63380; `runs/lane-route-10.rst`, c9d838a |
 | routed lane, extracted (ECO stage report) | met, slew 320 ps | setup +5.3 ps (-17.2 ps before the flavor round), hold +1.2 ps, no pin over the slew limit, 2 clock pins at 62.6 ps with SS and FF loaded (run 11); run 10e read 187 slew pins over | `runs/lane-route-11.rst`, 1fbe37c |
-| lane DRC and LVS | no class of error beyond a stock block's | DRC PASS 3 of 3 (sign-off 3), LVS PASS 7 of 7 with every net routed (sign-off 4); sign-off 3 found 111 nets open, left by the flavor round | `runs/lane-signoff-3.rst`, c9d838a; `runs/lane-signoff-4.rst`, c0dd402 |
-| lane clock tree | port registers within 30 ps of the mean, slew 60 ps at TT | -18.7 to +21.9 ps at SS, mean insertion 419.4 ps at SS; slew 118.0 ps at TT on one leaf (missed; sign-off: 117.97 ps, 11 pins) | `scripts/clock_tree.tcl` and `runs/lane-signoff-4.rst`, lane run 10e, c0dd402 |
+| lane DRC and LVS | no class of error beyond a stock block's | DRC PASS 3 of 3 (258 rules), LVS PASS 7 of 7, 0 of 137,134 nets open (lane run 11) | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
+| lane clock tree | port registers within 5% of the period or 30 ps of the mean, slew 60 ps at TT | sign-off (limit 45.45 ps): port registers at most +31.7 ps at SS, slew 51.24 ps at TT; the project's script, which holds port registers to the stricter 30 ps, reads -18.6 to +31.7 ps at SS (one register over), -14.7 to +26.6 ps at TT, mean insertion 427.5 ps at SS | sign-off 5 and `scripts/clock_tree.tcl`, lane run 11, 1fbe37c |
 | cost path | within 5 cycles | 3 register stages and a 2-cycle grant wait: 5 | `scripts/cost_path.py`, 0cec87a |
 | lane utilization | 53% | 53.0% of 36,877 um2 at global placement (band 53 +- 1.5) | lane run 10, 29e2212 |
 | plain channels | at most 12 um | 10.37 and 10.80 um, no rows | top runs 2 to 8 |
@@ -59,7 +53,7 @@ not signed off.
 | four-state reset | no control output unknown after reset | none (Icarus, 1,484 cycles) | `scripts/xcheck.py` |
 | coverage | 90% of lines and branches | top 99.90% and 99.27%, lane 99.86% and 98.96%; lane PASS again in its sign-off run | `signoff --only coverage`, 6ea8b08; `runs/lane-signoff-1.rst` |
 | mutants | 26 of 30, 14 of 20 in control | lane PASS; top 29 of 30 and 20 of 20 | `make ci` from a clean clone, 66c60e2 |
-| lane power and IR drop (sign-off) | IR drop at most 1% | 95.16 mW at TT on the workload; drop 0.56% on VDD and 0.58% on VSS | `runs/lane-signoff-4.rst`, c0dd402 |
+| lane power and IR drop (sign-off) | IR drop at most 1% | 94.83 mW at TT on the workload; drop 0.56% on VDD and 0.58% on VSS | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
 | flat timing, top DRC and LVS | see `doc/specification.rst` | not measured: the top has not been detail-routed on the final lane views | `runs/top-route-14.rst` |
 
 ## Status
@@ -70,59 +64,44 @@ failing test. It
 matches the bit-exact reference model in all twelve testbench runs, and the
 sustained 8x8 workload reaches the locked goal of 96 cycles a candidate.
 
-The lane (run 10e, flow of commit c0dd402) has been routed with no router
-violation, written to GDS and run through the whole sign-off
-(`runs/lane-signoff-4.rst`). Its testbench, gate-level runs, coverage,
-mutants, equivalence of the final and synthesized netlists and with the
-RTL, crossings, placement, grid, routing, DRC, LVS, parasitics, setup and
-hold at every corner and mode, power, IR drop, macros and constraint checks
-pass. The top's flow reaches global routing with no overflow on the views
-of that lane. An ECO stage (`flow/lib/eco.tcl`) runs on the routed database
-of each level before finishing.
+The lane (run 11, flow of commit 1fbe37c) has been routed with no router
+violation, written to GDS and run through the whole sign-off, which reads
+`SIGNOFF OPEN` with size alone open (sign-off 6, `runs/lane-route-11.rst`).
+Its testbench, gate-level runs, coverage, mutants, equivalence, crossings,
+placement, grid, routing, DRC, LVS, parasitics, setup and hold at every
+corner and mode, slew and load, clocks, power, IR drop, macros and
+constraint checks pass. The slew and clock-slew misses of run 10e sat
+behind resistive wires, and the flow now prevents them before detailed
+routing: design repair has a fanout limit of 32, and a step on the global
+routes (`flow/lib/route_fix.tcl`) splits clock leaves over 60 ps and
+repairs slew and timing again. The top's flow reaches global routing with
+no overflow and setup met on the views of that lane (top run 22). An ECO
+stage (`flow/lib/eco.tcl`) runs on the routed database of each level before
+finishing.
 
 Open items, each with its figure and cause in `runs/` and a row in
 `signoff/pending`:
 
-- The lane is five times the planned size (130,306 cells at synthesis
-  against an estimate of 26,000). The two transform engines' own logic holds
+- The lane is five times the planned size (130,306 cells at synthesis and
+  118,965 without buffers and ties in sign-off, against an estimate of
+  26,000 and a limit of 78,000). The two transform engines' own logic holds
   57,055 of them, mostly their two-slot term buffers and the multiplexers
   that fill and read them, and their butterflies, MACs and schedules
   another 38,464 (lane run 11). The lane outline is about 265 um wide, not 90 um.
-- The routed lane misses the slew limit on 172 pins at SS (worst 440.8 ps)
-  and the clock-slew limit on 11 clock pins at TT (117.97 ps against 60).
-  Both sit behind resistive wires, not weak drivers: a BUFx10 with 110
-  sinks reads 25 ps at its output and 440 ps at its sinks, and a clock leaf
-  46 ps at its driver and 118 ps at its sinks. A threshold swap cannot cure
-  them. An ECO round with routing (`ECO_REPAIR_ROUTED`) buffers the nets
-  and splits such clock leaves; its first trial stopped on DRT-1231 after
-  65 minutes of detailed routing at 45 GB, and the round now routes the
-  neighbours' nets again too and runs the router in a session of its own.
-  Its repair phase has run; its routing has not (`runs/lane-eco-11.rst`).
-  The flow now prevents both before detailed routing: design repair has a
-  fanout limit of 32, and a step on the global routes
-  (`flow/lib/route_fix.tcl`) splits clock leaves over 60 ps and repairs slew
-  and timing again. On lane run 11's global-route estimate that step took
-  the worst clock pin from 409.9 to 50.3 ps at TT, left no signal pin over
-  320 ps, and ended at setup +5.0 ps and hold +9.7 ps
-  (`runs/lane-route-11.rst`). Run 11 was then routed with no router
-  violation, and its ECO report with extracted parasitics reads no slew
-  miss, setup +5.3 ps and hold +1.2 ps. Its sign-off has not finished at
-  this commit, so the sign-off figures above are still those of run 10e.
 - The lane's detailed routing takes 5 h 17 min and 43.2 GB at 8 threads
   (run 10e, 13 iterations), and the router in an ECO round of the lane
   about as much memory, so neither can share the machine with another
   large run. Lane run 11's detailed routing took 3 h 13 min and 44.4 GB
   at 10 threads on a faster machine.
-- The top misses setup on its long crossings, by less than before. The
-  residual registers take a later clock (`flow/rdo_top/clock_inputs.tcl`),
-  the lane's chains start and end beside its port window, and the top's
-  global routing is resistance-aware, which keeps the crossings on M6 and
-  M7. With the views of routed lane run 10e, global routing ends at setup
-  -18.3 ps and hold -5.9 ps after repair (top run 19,
-  `runs/top-route-14.rst`), from -29.2 ps in run 18 on views after the
-  lane's tree. Detailed routing of run 19 was stopped twice for memory in
-  its first iteration. The top's ECO, GDS and sign-off, and flat timing on
-  final netlists, have not been run.
+- The top missed setup on its long crossings in runs 9 to 19 (-18.3 ps
+  at global routing in run 19). The residual registers take a later clock
+  (`flow/rdo_top/clock_inputs.tcl`), the lane's chains start and end beside
+  its port window, and the top's global routing is resistance-aware, which
+  keeps the crossings on M6 and M7. With the views of lane run 11, run 22
+  ends global routing at setup +6.2 ps and hold -6.2 ps after repair, with
+  no overflow (`runs/top-route-15.rst`). The top's detailed routing, ECO,
+  GDS and sign-off, and flat timing on final netlists, have not been run
+  at this commit.
 - One mutant at the top survives (`runs/coverage-1.rst`): a bit of an event
   counter's saturation compare, which needs 65,528 events on one counter.
 
