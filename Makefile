@@ -28,7 +28,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 ORFS_LANE = $(ORFS) DESIGN_CONFIG=flow/rdo_lane/config.mk LANE_RTL="$(LANE_RTL)" \
   WORK_HOME=$(LANE) RESULTS_DIR=$(LANE)/results LOG_DIR=$(LANE)/logs \
   REPORTS_DIR=$(LANE)/reports OBJECTS_DIR=$(LANE)/objects
-ORFS_TOP = $(ORFS) DESIGN_CONFIG=flow/rdo_top/config.mk TOP_RTL="$(TOP_RTL)" LANE_VIEWS=$(LANE_VIEWS) \
+# The lane's layout comes from the run whose views the top reads.
+LANE_GDS ?= $(LANE)/results/6_final.gds
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=flow/rdo_top/config.mk TOP_RTL="$(TOP_RTL)" LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_GDS) \
   WORK_HOME=$(TOP) RESULTS_DIR=$(TOP)/results LOG_DIR=$(TOP)/logs \
   REPORTS_DIR=$(TOP)/reports OBJECTS_DIR=$(TOP)/objects
 
@@ -256,7 +258,7 @@ $(TOP)/eco.done: $(TOP)/eco.hash $(TOP)/route.done
 	test -f $(TOP)/results/5_4_eco.ok
 	touch $@
 
-$(TOP)/finish.done: $(TOP)/finish.hash $(TOP)/eco.done
+$(TOP)/finish.done: $(TOP)/finish.hash $(TOP)/eco.done $(LANE_GDS)
 	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-finish
 	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" gds
 	$(OPENROAD) -no_init -exit -python scripts/vt_share.py --name rdo_top --max-slvt 35 \

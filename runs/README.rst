@@ -49,6 +49,10 @@ lane-route-11     sign-off 6             8eaabd1  +5.3        0         +1.2    
 top-route-15      global route (20)      3e76ae6  n/a         n/a       n/a     14 edges  n/r    views of lane run 11; GRT-0116 at the lane 1 / notch corner
 top-route-15      global route (21)      record   n/a         n/a       n/a     26 edges  n/r    rate-table pins on the vertical inner edge; stopped
 top-route-15      global route (22)      record   +6.2        0.0       -6.2    0         n/r    M2 to M5 at 85% of their tracks
+top-route-15      detailed route (22)    record   n/r         n/r       n/r     n/a       0      8 iterations, 52 min, 20.5 GB
+top-route-15      ECO, GDS (22)          record   +18.4       0.0       +9.4    n/a       0      209 hold buffers; 150 slew pins over (ECO report)
+top-route-15      top sign-off 1         record   +16.0       0         -19.9   n/a       0      FAIL: slew, port skew, IR drop, shift hold at FF
+top-route-15      top sign-off 2         record   +16.0       0         -19.9   n/a       n/r    PARTIAL (no drc): 23 pass; misses open in pending
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
 n/a: not applicable to the stage; n/r: not run yet; warned: the incremental

@@ -68,3 +68,103 @@ lane run 10e (``runs/top-route-14.rst``). The three setup endpoints before
 repair were lane 2's ``cand_data`` inputs. The hold figure after repair
 was read after detailed placement of the hold buffers, which moved one
 cell 133.7 um.
+
+Detailed routing
+----------------
+
+Run 22 was detail-routed at 8 threads beside a CI dry run, with no router
+violation after 8 iterations (8,773, 1,550, 1,154, 73, 31, 23, 23, 0) in
+52 min 1 s at a peak of 20.5 GB. It left 375,670 um of wire and 219,083
+vias.
+
+ECO and finishing
+-----------------
+
+The ECO stage (``flow/lib/eco.tcl``, one round) read the routed database
+with extracted parasitics at setup +18.5 ps and hold -40.9 ps, the hold
+misses on the residual capture registers (``u_dispatch/port_data``) and the
+AXI read-data registers. With the 1,463 nets over the lanes or from ports
+kept as routed, it inserted 209 hold buffers and one slew buffer, and
+routed 420 nets again with no router violation in 27 min 32 s (peak
+19.5 GB). Its report after the round reads setup +18.4 ps and hold
++9.4 ps, and 150 pins over the 320 ps slew limit (170 before the round).
+
+The first start of the final step stopped in the GDS merge, because the
+top's GDS had no layout for ``rdo_lane``. The lane's GDS of the run whose
+views the top reads is now merged in (``LANE_GDS``, ``ADDITIONAL_GDS``),
+and the top's GDS of run 22 holds the four lanes (267 MB). The final
+database has 18,167 cells besides macros, taps and fill, with SLVT at 14.2%.
+
+Top sign-off 1
+--------------
+
+``signoff run signoff/rdo_top.toml -j 8`` on run 22 with the pending list of
+commit 2ce9b07 gave ``SIGNOFF FAIL rdo_top (not signed off): 23 passed;
+failed: structure, ir, clocks, electrical, record; open: slack, levels`` in
+49 minutes, most of it in drc, which passed, as did lvs, routing, equiv,
+gatesim, mutants, power and the timing of every other corner and mode.
+
+.. code-block:: text
+
+   check       item                  figure
+   slack       setup, worst          +16.0 ps
+   slack       hold/shift/FF         -19.9 ps, 7 of 6,824 endpoints (AXI read data)
+   electrical  slew/func/SS          150 pins over 320 ps, worst 703.5 ps
+   clocks      port_skew/func/SS     75.2 ps against 45.45 ps, 153 of 313 registers
+   ir          drop VDD / VSS        6.48% / 6.66% against 2%
+   structure   unread_input          12 inputs not listed
+   levels      rdo_lane              the lane's sign-off is OPEN (size)
+   record      run                   no row for rdo_top in runs/signoff.csv
+
+The 150 slew pins sit on 150 nets, every one of them crossing a lane: 39
+residual inputs over lane 3 (about 267 um), ``s_axi_rdata[6]``, the clk
+port's net to the four lane clock drivers (347.6 ps), and about 100 nets
+between T and lanes 2 and 3, among them placement buffers (BUFx2) that drive
+190 to 220 um. The port-skew miss is the later clock that the residual
+capture registers take by design (top run 15). The unread inputs are
+``rt_data[30:28]``, ``s_axi_wdata[31:24]`` and ``s_axi_wstrb[3]``, which
+the interface leaves unused, and they are now listed under ``[[allow]]``.
+The rest stand in ``signoff/pending``.
+
+Flat timing and the top's clock tree
+------------------------------------
+
+``make flat-timing`` links the final netlists of lane run 11 and top run 22
+with their SPEF, each lane's at its instance path:
+
+.. code-block:: text
+
+   mode   corner   setup WNS (ps)  setup TNS (ps)  hold WNS (ps)  hold TNS (ps)
+   func   slow     -98.1           -2235.0         -23.5          -65.9
+   func   fast     +153.0          0.0             +1.2           0.0
+   shift  slow     +8561.3         0.0             -23.5          -65.9
+   shift  fast     +8747.0         0.0             -19.9          -128.4
+
+The setup misses are lane 2's candidate inputs from dispatch. The worst
+(``u_dispatch/cand_fields[8]`` to ``u_lane2/cand_header_q[8]``) launches at
+682.3 ps of clock latency and is captured at 581.0 ps. It spends 324.3 ps
+on the wire over lane 1 and about 215 ps in the lane's eight input and hold
+buffers. Sign-off of the top, which reads the lane through its Liberty view,
+finds setup met at +16.0 ps, so the view does not carry this path as the
+flat netlist does; the cause of the 114 ps between the two was not found.
+The hold miss at FF in shift mode is sign-off's -19.9 ps. The hold miss at
+SS lies in the top's own part and was not traced.
+
+``make clock-tree-top`` reads the lanes' clk pins 317 to 333 ps ahead of
+the top's register mean at TT (the lane's own insertion is 321.9 ps) and
+440 to 457 ps ahead at SS (427.5 ps). It fails on the port registers
+(+55.6 ps at TT, +44.1 ps at FF, against its 30 ps), which are the residual
+capture registers, and on 108.9 ps of slew at lane 2's clk pin at TT.
+
+``make check-scan-top`` shifted a pattern through all 18 top chains of the
+final netlists, the 16 that run through the lanes included (143 to 3,886
+flops a chain, 3,950 cycles each), with no mismatch.
+
+Top sign-off 2
+--------------
+
+With the unread inputs listed and the top's misses in ``signoff/pending``,
+``signoff run signoff/rdo_top.toml -j 8 --record`` with every check but drc
+(which passed in sign-off 1 on the same database) gave ``SIGNOFF PARTIAL
+rdo_top (not signed off): 23 passed; open: ir, slack, clocks, electrical,
+levels``, and wrote the top's figures to ``runs/signoff.csv``.

@@ -59,6 +59,16 @@ modes = ["func", "shift"]
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 
+# A rate-table entry is 28 bits with the header flag in bit 31, and no
+# register is wider than 24 bits (doc/interface.rst).
+[[allow]]
+what = "unread_input"
+names = ["rt_data[28]", "rt_data[29]", "rt_data[30]",
+  "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+  "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+  "s_axi_wstrb[3]"]
+reason = "rt_data[30:28] are unused in both word types, and the register bits [31:24] with their byte strobe do not exist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

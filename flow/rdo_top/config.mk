@@ -112,3 +112,5 @@ export ECO_CROSSING_BLOCKS = rdo_lane
 # finishing
 # notch obstructions and the upper layers' resistance for the final report
 export PRE_FINAL_REPORT_TCL = flow/rdo_top/final.tcl
+# the lanes' layout, merged into the top's GDS
+export ADDITIONAL_GDS = $(LANE_GDS)

@@ -8,9 +8,9 @@ them, and the top keeps the levels of the cheapest candidate of each TU and
 streams them to the entropy coder. The lane (`rdo_lane`) is hardened once and
 placed four times in the L-shaped top (`rdo_top`).
 
-![The top after its clock tree: four lanes in an L, the top region and its two winner macros](doc/images/top_placed.png)
+![The finished top: four lanes in an L, the top region and its two winner macros](doc/images/top_routed.png)
 
-*The top after its clock tree in run 4 (attempt e, flow of commit 6be396c), 824.3 x 295.9 um with the notch cut away: lanes 0, 1 and 2 along the bottom, lane 3 and the top region above, the winner macros along the notch. Drawn by `scripts/layout_picture.py`. The lane of run 11 as finished (flow of commit 1fbe37c), 264.8 x 142.6 um with its eight macros on the short edges, is in [doc/images/lane_routed.png](doc/images/lane_routed.png); the lane of run 9 after global routing (commit 13dbe42) in [doc/images/lane_placed.png](doc/images/lane_placed.png).*
+*The top of run 22 as finished (flow of commit 2ce9b07), 815.2 x 295.9 um with the notch cut away: lanes 0, 1 and 2 along the bottom, lane 3 and the top region with its cells and fill above, the winner macros along the notch. Drawn by `scripts/layout_picture.py`. The lane of run 11 as finished (flow of commit 1fbe37c), 264.8 x 142.6 um with its eight macros on the short edges, is in [doc/images/lane_routed.png](doc/images/lane_routed.png); the top after its clock tree in run 4 in [doc/images/top_placed.png](doc/images/top_placed.png).*
 
 The design is described in [doc/specification.rst](doc/specification.rst)
 (the specification, with its floorplan and clocking),
@@ -20,41 +20,48 @@ that cover them). Runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures are from the runs named, on the commits given (3e76ae6 for CI; a
-run's commit of "record" is the commit that adds its record). The lane of
-run 11 has been routed to GDS and run through the whole sign-off: sign-off
-6 reads `SIGNOFF OPEN` with 28 checks passed and size alone open
-(`runs/lane-route-11.rst`). The top has been taken to global routing with
-no overflow on the views of that lane (top run 22,
-`runs/top-route-15.rst`); its detailed routing, ECO, GDS and sign-off
-follow. The block is not signed off.
+Figures are from the runs named, on the commits given (a run's commit of
+"record" is the commit that adds its record). Lane run 11 comes from the
+flow of commit 1fbe37c, and top run 22 from that of commit 2ce9b07 with the
+lanes' GDS merged in by the commit that records top sign-off 1. A CI dry run
+from a clean clone passed on 2ce9b07. The lane has
+been routed to GDS and run through the whole sign-off: sign-off 6 reads
+`SIGNOFF OPEN` with 28 checks passed and size alone open
+(`runs/lane-route-11.rst`). The top has been routed to GDS with the lane's
+final views and run through the whole sign-off once: `SIGNOFF FAIL` on slew
+over the lanes, port skew, IR drop and one shift-mode hold group, with DRC,
+LVS and setup passing (`runs/top-route-15.rst`). The block is not signed
+off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | 8x8 candidates per lane | 96 cycles at MULTIPLIERS = 4 | 96 cycles (`FIGURE cycles_per_8x8`) | bench `+test=workload`, 6ea8b08 |
 | candidate bus | 8 beats per 8x8 | 8 beats, 8 cycles | bench `+test=workload`, 6ea8b08 |
 | lane cells | about 26,000, ceiling 52,000 | 130,306 at synthesis (127,053 before the array mapping), 125,262 placed, 142,861 routed before the array mapping (missed) | lane synthesis 7; lane runs 9 and 5 |
-| top cells of its own | about 12,000, ceiling 24,000 | 14,312 at synthesis, 15,229 placed | lane synthesis 7; top run 11 |
+| top cells of its own | about 12,000, ceiling 24,000 | 14,312 at synthesis, 15,073 placed, 18,167 final (run 22); size passes in sign-off | lane synthesis 7; top run 22, `runs/top-route-15.rst` |
 | placed setup at SS, 909 ps | WNS no worse than -45 ps | lane -7.2 ps; top -67.1 ps on three lane 2 scan ports (missed) | lane run 3, 44c75a9; top run 3, 0cec87a |
 | setup and hold, routed lane (sign-off) | met at SS and FF, 5% OCV | met: 36 of 36 items at SS, TT and FF in both modes, setup +5.3 ps at SS, hold +1.2 ps at FF (lane run 11) | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
 | slew and load, routed lane (sign-off) | 320 ps at SS | no pin over, worst 310.9 ps at SS; capacitance worst 17.8 of 23.04 fF (lane run 11); run 10e had 172 pins over | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
 | lane after global route (flow) | met | setup +5.0 ps, TNS 0, hold +9.7 ps with the 10 ps margin, no slew violator, worst clock pin 50.3 ps at TT, after the route fix; incremental routes with congestion reported (GRT-0115) | lane run 11, 2e63380 |
 | top after global route (flow) | met | setup +6.2 ps after repair (-7.2 ps before), hold -6.2 ps, no overflow, with the views of routed lane run 11; run 19 read -18.3 ps on those of lane run 10e | top run 22, record of `runs/top-route-15.rst`; top run 19, c0dd402 |
-| top routed, extracted (ECO stage report) | met | setup -95.5 ps, hold +1.2 ps, 2 router violations | top run 9, 41a3941 |
+| top routed, extracted (ECO stage report) | met | setup +18.4 ps, hold +9.4 ps, 0 router violations, 150 pins over the slew limit (run 22); run 9 read -95.5 ps | top run 22, record of `runs/top-route-15.rst` |
+| top sign-off | `SIGNOFF PASS` | FAIL (sign-off 1): setup +16.0 ps; hold -19.9 ps at FF in shift mode on 7 AXI read-data endpoints; 150 pins over the 320 ps slew limit at SS, worst 703.5 ps, every one on a net that crosses a lane; port registers 75.2 ps from the mean at SS (limit 45.45 ps), from the later clock of the residual capture registers; IR drop 6.48% and 6.66% (limit 2%); DRC, LVS, routing, equivalence, gate-level runs, mutants and power pass | top run 22, `runs/top-route-15.rst` |
 | lane detailed route | no violation | 0 violations after 12 iterations, 3 h 13 min at 10 threads, 44.4 GB (run 11); 5 h 17 min at 8 threads on an earlier machine (run 10e) | `runs/lane-route-11.rst`, 2e63380; `runs/lane-route-10.rst`, c9d838a |
 | routed lane, extracted (ECO stage report) | met, slew 320 ps | setup +5.3 ps (-17.2 ps before the flavor round), hold +1.2 ps, no pin over the slew limit, 2 clock pins at 62.6 ps with SS and FF loaded (run 11); run 10e read 187 slew pins over | `runs/lane-route-11.rst`, 1fbe37c |
 | lane DRC and LVS | no class of error beyond a stock block's | DRC PASS 3 of 3 (258 rules), LVS PASS 7 of 7, 0 of 137,134 nets open (lane run 11) | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
 | lane clock tree | port registers within 5% of the period or 30 ps of the mean, slew 60 ps at TT | sign-off (limit 45.45 ps): port registers at most +31.7 ps at SS, slew 51.24 ps at TT; the project's script, which holds port registers to the stricter 30 ps, reads -18.6 to +31.7 ps at SS (one register over), -14.7 to +26.6 ps at TT, mean insertion 427.5 ps at SS | sign-off 5 and `scripts/clock_tree.tcl`, lane run 11, 1fbe37c |
+| top clock tree | lane clk pins early by the lane's insertion delay; port registers as for the lane; slew 60 ps at TT | lane clk pins early by 317 to 333 ps at TT against the lane's mean insertion of 321.9 ps; port registers up to +55.6 ps at TT and +44.1 ps at FF (residual capture registers, later clock); 108.9 ps of slew at lane 2's clk pin at TT (missed) | `scripts/clock_tree.tcl` (`make clock-tree-top`), top run 22 |
 | cost path | within 5 cycles | 3 register stages and a 2-cycle grant wait: 5 | `scripts/cost_path.py`, 0cec87a |
 | lane utilization | 53% | 53.0% of 36,877 um2 at global placement (band 53 +- 1.5) | lane run 10, 29e2212 |
 | plain channels | at most 12 um | 10.37 and 10.80 um, no rows | top runs 2 to 8 |
-| SLVT share | at most 35% of cells | lane 15.7% placed (run 10), 13.9% routed (run 5); top 16.2% placed (run 15) | lane runs 10 and 5, top run 15 |
-| scan | every register a scan flop, every chain shifts | lane 15,497 scan flops in 4 chains; all 4 lane and 18 top chains shift (placed databases) | `scripts/scan_shift.py`, lane run 3, top run 2 |
+| SLVT share | at most 35% of cells | lane 16.1% routed (run 11); top 14.2% final (run 22) | lane run 11, top run 22 |
+| scan | every register a scan flop, every chain shifts | all 18 top chains shift through the final netlists, the 16 that pass through the lanes included (143 to 3,886 flops a chain, 3,950 cycles each, no mismatch) | `make check-scan-top` (`scripts/scan_shift.py`), lane run 11 and top run 22 |
 | four-state reset | no control output unknown after reset | none (Icarus, 1,484 cycles) | `scripts/xcheck.py` |
 | coverage | 90% of lines and branches | top 99.90% and 99.27%, lane 99.86% and 98.96%; lane PASS again in its sign-off run | `signoff --only coverage`, 6ea8b08; `runs/lane-signoff-1.rst` |
 | mutants | 26 of 30, 14 of 20 in control | lane PASS; top 29 of 30 and 20 of 20 | `make ci` from a clean clone, 66c60e2 |
 | lane power and IR drop (sign-off) | IR drop at most 1% | 94.83 mW at TT on the workload; drop 0.56% on VDD and 0.58% on VSS | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
-| flat timing, top DRC and LVS | see `doc/specification.rst` | not measured: the top has not been detail-routed on the final lane views | `runs/top-route-14.rst` |
+| top power and IR drop (sign-off) | IR drop at most 2% | 399.6 mW at TT on the workload; drop 6.48% on VDD and 6.66% on VSS at the bump points of `signoff/rdo_top.bumps.toml` (missed) | top run 22, `runs/top-route-15.rst` |
+| flat timing | met in both modes at SS and FF | setup -98.1 ps at SS (func) on lane 2's candidate inputs from dispatch, TNS -2,235 ps; hold -23.5 ps at SS in the top's own paths (both modes) and -19.9 ps at FF in shift mode; func at FF passes, +153.0 and +1.2 ps (missed) | `make flat-timing`, lane run 11 and top run 22, record of `runs/top-route-15.rst` |
 
 ## Status
 
@@ -74,8 +81,10 @@ constraint checks pass. The slew and clock-slew misses of run 10e sat
 behind resistive wires, and the flow now prevents them before detailed
 routing: design repair has a fanout limit of 32, and a step on the global
 routes (`flow/lib/route_fix.tcl`) splits clock leaves over 60 ps and
-repairs slew and timing again. The top's flow reaches global routing with
-no overflow and setup met on the views of that lane (top run 22). An ECO
+repairs slew and timing again. The top (run 22) has been routed with no
+router violation on the views of that lane, written to GDS with the lanes
+merged in, and signed off once; its DRC, LVS, routing, equivalence,
+gate-level runs, mutants, power and setup pass. An ECO
 stage (`flow/lib/eco.tcl`) runs on the routed database of each level before
 finishing.
 
@@ -93,15 +102,23 @@ Open items, each with its figure and cause in `runs/` and a row in
   about as much memory, so neither can share the machine with another
   large run. Lane run 11's detailed routing took 3 h 13 min and 44.4 GB
   at 10 threads on a faster machine.
-- The top missed setup on its long crossings in runs 9 to 19 (-18.3 ps
-  at global routing in run 19). The residual registers take a later clock
-  (`flow/rdo_top/clock_inputs.tcl`), the lane's chains start and end beside
-  its port window, and the top's global routing is resistance-aware, which
-  keeps the crossings on M6 and M7. With the views of lane run 11, run 22
-  ends global routing at setup +6.2 ps and hold -6.2 ps after repair, with
-  no overflow (`runs/top-route-15.rst`). The top's detailed routing, ECO,
-  GDS and sign-off, and flat timing on final netlists, have not been run
-  at this commit.
+- The top's nets that cross a lane carry no buffer over it, so their
+  wires set their slew: 150 pins over the 320 ps limit at SS (worst
+  703.5 ps) on the residual inputs over lane 3, the clk port's net and the
+  nets between T and lanes 2 and 3. The wide crossing rule that would lower
+  the wires' resistance stopped global routing in top run 11 and is not in
+  the flow. Setup at the top now passes in sign-off (+16.0 ps), after the
+  residual registers took a later clock (`flow/rdo_top/clock_inputs.tcl`)
+  and global routing became resistance-aware; that later clock is also why
+  the port registers sit 75.2 ps from the mean at SS against 45.45 ps.
+- Flat timing across the four lanes and the top misses setup by 98.1 ps at
+  SS on lane 2's candidate inputs, where sign-off of the top through the
+  lane's Liberty view reads +16.0 ps. The cause of the difference was not
+  found. Hold misses by 23.5 ps at SS in the top's own paths in flat timing
+  and by 19.9 ps at FF in shift mode on seven AXI read-data endpoints in
+  both.
+- The top's static IR drop is 6.48% on VDD and 6.66% on VSS against 2%,
+  worst at the centres of lanes 2 and 0; where it is lost was not analysed.
 - One mutant at the top survives (`runs/coverage-1.rst`): a bit of an event
   counter's saturation compare, which needs 65,528 events on one counter.
 
