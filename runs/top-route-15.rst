@@ -145,8 +145,13 @@ The setup misses are lane 2's candidate inputs from dispatch. The worst
 682.3 ps of clock latency and is captured at 581.0 ps. It spends 324.3 ps
 on the wire over lane 1 and about 215 ps in the lane's eight input and hold
 buffers. Sign-off of the top, which reads the lane through its Liberty view,
-finds setup met at +16.0 ps, so the view does not carry this path as the
-flat netlist does; the cause of the 114 ps between the two was not found.
+finds setup met at +16.0 ps. The lane's view gives setup and hold at its
+inputs as scalars (for ``cand_header[8]`` at SS, -182.3 ps for a falling
+input), so the slow transition at the end of the wire over lane 1, which
+also fails the slew check on 15 ``cand_data`` nets, does not lengthen the
+lane's first input buffer in the top's sign-off as it does in flat timing.
+This was read from the view; how much of the 114 ps between the two it
+explains was not measured.
 The hold miss at FF in shift mode is sign-off's -19.9 ps. The hold miss at
 SS lies in the top's own part and was not traced.
 

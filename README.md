@@ -113,8 +113,10 @@ Open items, each with its figure and cause in `runs/` and a row in
   the port registers sit 75.2 ps from the mean at SS against 45.45 ps.
 - Flat timing across the four lanes and the top misses setup by 98.1 ps at
   SS on lane 2's candidate inputs, where sign-off of the top through the
-  lane's Liberty view reads +16.0 ps. The cause of the difference was not
-  found. Hold misses by 23.5 ps at SS in the top's own paths in flat timing
+  lane's Liberty view reads +16.0 ps. The view's setup and hold at the lane's
+  inputs are scalars, so the slow transition at the end of a crossing does
+  not slow the lane's first input buffer there as it does in flat timing;
+  how much of the difference that explains was not measured. Hold misses by 23.5 ps at SS in the top's own paths in flat timing
   and by 19.9 ps at FF in shift mode on seven AXI read-data endpoints in
   both.
 - The top's static IR drop is 6.48% on VDD and 6.66% on VSS against 2%,
