@@ -131,6 +131,45 @@ proc balance_lane_drivers {port master pins} {
   return $drivers
 }
 
+# One buffer in the rows nearest a clock port takes over everything the port
+# drove. The port's own wire to the lane drivers, some 140 um each way, read
+# 347.6 ps of slew at SS behind the port's driver (top sign-off 1). Every
+# branch gets the same buffer, so the balance holds.
+proc balance_port_buffer {port master} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  lassign [$bterm getFirstPinLocation] found x y
+  set best ""
+  set best_distance 1e18
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rx [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+    set ry [$box yMin]
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$distance < $best_distance} {
+      set best [list $rx $ry]
+      set best_distance $distance
+    }
+  }
+  set loads [$net getITerms]
+  set buffer [odb::dbInst_create $block $master clkbuf_${port}_port]
+  set output [odb::dbNet_create $block clknet_${port}_port]
+  $output setSigType CLOCK
+  foreach term $loads {
+    $term disconnect
+    $term connect $output
+  }
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal]} { $term connect $net }
+    if {[$term isOutputSignal]} { $term connect $output }
+  }
+  $buffer setLocation {*}$best
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s drives %d pins through a buffer %.1f um from its pin" \
+    $port [llength $loads] [expr {$best_distance / 1000.0}]]
+}
+
 # The mean arrivals are measured as the port budgets count them. The clocks
 # are those of the placed design's SDC. The full SDC is read once the trees
 # are balanced, so that its port delays count from the final mean arrival.

@@ -104,6 +104,59 @@ proc eco_crossing_nets { masters } {
   return $nets
 }
 
+# Nets kept as routed take no buffer, but their drivers can grow. A BUFx2,
+# INVx2 or INVx4 in T drove up to 220 um across a lane at 320 to 448 ps of
+# slew (top sign-off 1). Each such driver over the slew limit becomes the
+# strongest buffer or inverter of its flavor, and the repair that follows
+# sees the larger input.
+proc eco_crossing_drivers { nets } {
+  set kept [dict create]
+  foreach net $nets {
+    dict set kept [$net getName] 1
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [$::eco_block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if { $inst eq "NULL" || [string match clk* [$inst getName]] } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { [$iterm isOutputSignal] && $net ne "NULL" && [dict exists $kept [$net getName]] } {
+          dict set drivers [$inst getName] $inst
+        }
+      }
+    }
+  }
+  set resized 0
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if { [regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> flavor] } {
+      set target BUFx16f_ASAP7_75t_$flavor
+    } elseif { [regexp {^INVx[0-9]+_ASAP7_75t_(L|R|SL)$} $master -> flavor] } {
+      set target INVx13_ASAP7_75t_$flavor
+    } else {
+      continue
+    }
+    if { $target ne $master && [get_lib_cells -quiet */$target] ne "" } {
+      replace_cell [get_cells $name] $target
+      incr resized
+    }
+  }
+  utl::info FLW 976 "eco: $resized of [dict size $drivers] drivers of kept nets over the slew limit resized"
+}
+
 proc eco_round { round } {
   remove_fillers
   global_route -start_incremental
@@ -112,6 +165,7 @@ proc eco_round { round } {
   set kept {}
   if { [env_var_exists_and_non_empty ECO_CROSSING_BLOCKS] } {
     set kept [eco_crossing_nets $::env(ECO_CROSSING_BLOCKS)]
+    eco_crossing_drivers $kept
     foreach net $kept {
       $net setDoNotTouch 1
     }

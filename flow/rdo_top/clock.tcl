@@ -6,6 +6,8 @@ clock_attach_macros
 set ::clock_tree_built 1
 source $::env(FLOW_LIB)/clock_balance.tcl
 source flow/rdo_top/clock_inputs.tcl
+balance_port_buffer clk [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+global_connect
 
 # The port budgets count from the registers' mean clock arrival, which
 # exists only now, so the SDC is read again with the tree built.
