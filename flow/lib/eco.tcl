@@ -20,6 +20,7 @@ source $::env(FLOW_LIB)/clock_split.tcl
 proc eco_extract { name } {
   set copy $::env(RESULTS_DIR)/$name.odb
   set spef $::env(RESULTS_DIR)/$name.spef
+  set ::eco_spef $spef
   set script $::env(RESULTS_DIR)/$name.tcl
   write_db $copy
   set file [open $script w]
@@ -155,6 +156,16 @@ proc eco_crossing_drivers { nets } {
     }
   }
   utl::info FLW 976 "eco: $resized of [dict size $drivers] drivers of kept nets over the slew limit resized"
+
+  # The resizer's parasitics do not follow replace_cell, and repair_design
+  # then stopped on EST-0104 (top run 23). The wires are unchanged, so the
+  # extracted values are read again over fresh estimates.
+  if { $resized > 0 } {
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::eco_spef
+    }
+  }
 }
 
 proc eco_round { round } {
