@@ -166,7 +166,7 @@ $(LANE)/eco.done: $(LANE)/eco.hash $(LANE)/route.done
 
 $(LANE)/finish.done: $(LANE)/finish.hash $(LANE)/eco.done
 	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-finish
-	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" gds
+	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-gds
 	$(OPENROAD) -no_init -exit -python scripts/vt_share.py --name rdo_lane --max-slvt 35 \
 	  $(LANE)/results/6_final.odb | tee $(LANE)/reports/cells_final.txt
 	touch $@
@@ -260,7 +260,7 @@ $(TOP)/eco.done: $(TOP)/eco.hash $(TOP)/route.done
 
 $(TOP)/finish.done: $(TOP)/finish.hash $(TOP)/eco.done $(LANE_GDS)
 	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-finish
-	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" gds
+	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-gds
 	$(OPENROAD) -no_init -exit -python scripts/vt_share.py --name rdo_top --max-slvt 35 \
 	  $(TOP)/results/6_final.odb | tee $(TOP)/reports/cells_final.txt
 	touch $@
