@@ -298,7 +298,7 @@ Top
 ==============  ==================  =====================================================
 unit            module              job
 ==============  ==================  =====================================================
-dispatch        rdo_dispatch        candidates from ``res_`` to lanes, TU slots, cfg_
+dispatch        rdo_dispatch        candidates from ``res_`` to lanes, TU slots, ``cfg_``
 rate tables     rdo_rate_load       refresh bursts from ``rt_`` to every lane
 decision        rdo_decide          best cost per TU, keep or drop to the lanes
 winner levels   rdo_winner_buf      wl0, wl1, one 512-word ring of the open TUs' levels
@@ -404,16 +404,16 @@ layers allow, at a fifth of the resistance. Its first global routing (top
 run 10) congested at the residual pins and did not finish, so the set of nets
 and the spacing of the rule are still open (``runs/top-route-10.rst``).
 
-========================  =============================================
-pins                      edge
-========================  =============================================
-res_                      west, beside lane 3, every twelfth M6 track
-lvl_                      notch, vertical inner edge
-rt_                       notch, vertical inner edge above the corner
-s_axi_                    south, below the lane 0 / lane 1 channel
-clk, aclk, rst_n, aresetn notch inner corner
-scan_                     north, above T
-========================  =============================================
+===========================  =============================================
+pins                         edge
+===========================  =============================================
+``res_``                     west, beside lane 3, every twelfth M6 track
+``lvl_``                     notch, vertical inner edge
+``rt_``                      notch, vertical inner edge above the corner
+``s_axi_``                   south, below the lane 0 / lane 1 channel
+clk, aclk, rst_n, aresetn    notch inner corner
+``scan_``                    north, above T
+===========================  =============================================
 
 Inside a lane the macros stand in two columns, one macro wide, with their pins
 (all on the left edge, M4) toward the centre. The west column is placed MY
@@ -427,7 +427,13 @@ the upper 40 um of the west edge (416 slots), in the order clk, rst_n,
 ``cand_``, ``cfg_``, ``rtw_``, ``cost_``, ``lvl_``, ``stat_``, ``scan_``, so the
 north edge is not needed. Lanes route signals on M1 to M5 and have their
 supply pins on M5. The top routes on M1 to M7, joins the lanes' M5 straps from
-M6, and carries power alone on M8 and M9.
+M6, and carries power alone on M8 and M9. A wide M6 supply pair crosses the
+middle of every lane, and the M8 straps repeat every 4.792 um, a 32nd of the
+153.36 um between the two lane rows, so that a VSS strap lies over the middle
+of each lane with a VDD strap beside it. The static analysis takes a lane's
+whole current in at the middle of its M5 straps, and the lanes drew 6.5% of
+drop there on an even mesh. Bumps of 16 um, 50 um apart on each rail, feed
+the M9 straps under them (``signoff/rdo_top.bumps.toml``).
 
 Sizes
 ~~~~~

@@ -26,7 +26,7 @@ lane-signoff-1    sign-off, both modes   f5a3b4a  -60.8       -1.77     met     
 lane-signoff-2    sign-off, both modes   41a3941  -60.8       -1.77     +2.1    n/a       0        DRC and LVS pass; open: timing, slew, rtl, SPEF names
 top-route-9       detailed route         41a3941  -95.5       -0.26     +1.2    0         2        final lane views; ECO and GDS not finished
 lane-eco-6        ECO round, GDS, views  record   -258.7      not kept  +2.1    0         0      scan_out[3] vs eco.sdc; internal +5.1; slew open
-top-route-10      global route, stopped  record   n/r         n/r       n/r     n/r       n/r    wide crossing rule; congested at res_ pins
+top-route-10      global route, stopped  record   n/r         n/r       n/r     n/r       n/r    wide crossing rule; congested at the residual pins
 lane-synth-7      synthesis, lane, top   record   n/a         n/a       n/a     n/a       n/a    lane 130,306 cells, top 14,312; arrays as flops
 lane-route-8      global route, stopped  002d62b  n/r         n/r       n/r     overflow  n/r    M2 held back 0.50: 85 min, overflow kept
 lane-route-9      global route           13dbe42  +4.7        0.0       +2.4    0         n/r    125,262 cells placed, 53.0%; detailed route stopped
@@ -53,6 +53,10 @@ top-route-15      detailed route (22)    record   n/r         n/r       n/r     
 top-route-15      ECO, GDS (22)          record   +18.4       0.0       +9.4    n/a       0      209 hold buffers; 150 slew pins over (ECO report)
 top-route-15      top sign-off 1         record   +16.0       0         -19.9   n/a       0      FAIL: slew, port skew, IR drop, shift hold at FF
 top-route-15      top sign-off 2         record   +16.0       0         -19.9   n/a       n/r    PARTIAL (no drc): 23 pass; misses open in pending
+top-route-16      global route (23)      2fe58a2  -0.3        0.0       -4.4    0         n/r    M6 pair at the lane middles, M7 doubled, M8/M9 wide
+top-route-16      detailed route (23)    2fe58a2  n/r         n/r       n/r     n/a       0      40 min, 23.9 GB at 12 threads
+top-route-16      ECO, GDS (23)          f34a8b5  -68.2       -0.07     -2.6    n/a       0      72 crossing drivers resized; res_data[66] slower
+top-route-16      top sign-off 3         8ad14e0  -70.3       -0.07     -2.6    n/a       4      FAIL: drc (M6.W.2), slew, setup, hold, port skew; IR passes
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
 n/a: not applicable to the stage; n/r: not run yet; warned: the incremental

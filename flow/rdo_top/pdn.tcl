@@ -13,10 +13,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
 # Sign-off's analysis feeds each lane's current into the middle of its M5
-# straps. One wide M6 pair crosses every lane there, with VSS over the
-# middle and VDD beside it. On the stock mesh the lanes read 6.5% of drop
-# at that line.
-add_pdn_stripe -grid top -layer M6 -width 1.2 -spacing 0.096 -pitch 153.36 -offset 70.22 -starts_with GROUND
+# straps. One wide M6 pair crosses every lane there, with VSS centred on
+# the middle and VDD beside it. On the stock mesh the lanes read 6.5% of
+# drop at that line. M6 may be at most 0.64 um wide (M6.W.2), which the
+# 1.2 um pair of top run 23 broke.
+add_pdn_stripe -grid top -layer M6 -width 0.624 -spacing 0.096 -pitch 153.36 -offset 70.961 -starts_with GROUND
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 7.4
 # M8 and M9 at nearly their full width. The M8 pitch is a 32nd of the
