@@ -25,7 +25,7 @@ Figures are from the runs named, on the commits given (a run's commit of
 flow of commit 1fbe37c. Top run 23 comes from the flow of commit 2fe58a2
 with the ECO fix of f34a8b5, on the views of lane run 11, with the lanes'
 GDS merged in; top run 22 (flow of 2ce9b07) is kept where run 23 was not
-measured. A CI dry run from a clean clone passed on 19ad3f5. The lane has
+measured. A CI dry run from a clean clone passed on 7ecd7f4. The lane has
 been routed to GDS and run through the whole sign-off: sign-off 6 reads
 `SIGNOFF OPEN` with 28 checks passed and size alone open
 (`runs/lane-route-11.rst`). The top has been routed to GDS with the lane's
