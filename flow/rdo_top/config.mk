@@ -105,7 +105,10 @@ export POST_DETAIL_ROUTE_TCL = flow/lib/supplies.tcl
 # routing (flow/lib/eco.tcl).
 export ECO_SDC =
 export ECO_ITERATIONS = 500
-export ECO_ROUNDS = 1
+# A second round runs only if the first leaves a miss. In top run 23 the
+# first round's slew repair put two buffers on a residual path that its
+# estimates passed, and extraction read -68.2 ps there.
+export ECO_ROUNDS = 2
 # nets over the lanes and from ports are left as routed
 export ECO_CROSSING_BLOCKS = rdo_lane
 
