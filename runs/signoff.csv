@@ -21,15 +21,15 @@ rdo_top,bench_cycles_per_8x8,96
 rdo_top,bench_multipliers,4
 rdo_top,bench_res_beats_per_8x8,8
 rdo_top,bench_res_cycles_per_8x8,8
-rdo_top,cell_area_um2,2710.57
+rdo_top,cell_area_um2,2720.5
 rdo_top,core_area_um2,241229
 rdo_top,die_area_um2,241229
 rdo_top,excepted_endpoints,0
 rdo_top,exceptions,2
-rdo_top,hold_slack_ns,-0.002634
+rdo_top,hold_slack_ns,0.006897
 rdo_top,period_ns,0.909
-rdo_top,power_mw,400.174
-rdo_top,setup_slack_ns,-0.070325
+rdo_top,power_mw,400.094
+rdo_top,setup_slack_ns,0.013965
 rdo_top,synth_cells,14312
 rdo_top,timed_endpoints,13990
-rdo_top,wire_length_um,432809
+rdo_top,wire_length_um,396726
