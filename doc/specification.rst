@@ -427,13 +427,14 @@ the upper 40 um of the west edge (416 slots), in the order clk, rst_n,
 ``cand_``, ``cfg_``, ``rtw_``, ``cost_``, ``lvl_``, ``stat_``, ``scan_``, so the
 north edge is not needed. Lanes route signals on M1 to M5 and have their
 supply pins on M5. The top routes on M1 to M7, joins the lanes' M5 straps from
-M6, and carries power alone on M8 and M9. A wide M6 supply pair crosses the
-middle of every lane, and the M8 straps repeat every 4.792 um, a 32nd of the
-153.36 um between the two lane rows, so that a VSS strap lies over the middle
-of each lane with a VDD strap beside it. The static analysis takes a lane's
-whole current in at the middle of its M5 straps, and the lanes drew 6.5% of
-drop there on an even mesh. Bumps of 16 um, 50 um apart on each rail, feed
-the M9 straps under them (``signoff/rdo_top.bumps.toml``).
+M6, and carries power alone on M8 and M9. An M6 supply pair of 0.624 um, just
+under the 0.64 um that M6 allows, crosses the middle of every lane, and the M8
+straps repeat every 4.792 um, a 32nd of the 153.36 um between the two lane
+rows, so that a VSS strap lies over the middle of each lane with a VDD strap
+beside it. The static analysis takes a lane's whole current in at the middle of
+its M5 straps, and the lanes drew 6.5% of drop there on an even mesh. Bumps of
+16 um, 50 um apart on each rail, feed the M9 straps under them
+(``signoff/rdo_top.bumps.toml``).
 
 Sizes
 ~~~~~

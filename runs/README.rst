@@ -57,6 +57,11 @@ top-route-16      global route (23)      2fe58a2  -0.3        0.0       -4.4    
 top-route-16      detailed route (23)    2fe58a2  n/r         n/r       n/r     n/a       0      40 min, 23.9 GB at 12 threads
 top-route-16      ECO, GDS (23)          f34a8b5  -68.2       -0.07     -2.6    n/a       0      72 crossing drivers resized; res_data[66] slower
 top-route-16      top sign-off 3         8ad14e0  -70.3       -0.07     -2.6    n/a       4      FAIL: drc (M6.W.2), slew, setup, hold, port skew; IR passes
+top-route-17      global route (24)      7ecd7f4  -7.1        -0.02     -5.0    0         n/r    M6 pair 0.624 um; 4 threads
+top-route-17      detailed route (24)    7ecd7f4  n/r         n/r       n/r     n/a       0      39 min, 23.4 GB at 12 threads
+top-route-17      ECO, GDS (24)          63bc7fb  +14.0       0.0       +6.9    n/a       0      one round; 41 crossing drivers resized
+top-route-17      top sign-off 4         63bc7fb  +14.0       0         +6.9    n/a       0      FAIL on stale drc and slack rows; IR 1.41/1.45%
+top-route-17      top sign-off 5         2ac9bdc    +14.0       0         +6.9    n/a       0      OPEN: 26 pass; slew, port skew, levels open
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
 n/a: not applicable to the stage; n/r: not run yet; warned: the incremental

@@ -10,7 +10,7 @@ placed four times in the L-shaped top (`rdo_top`).
 
 ![The finished top: four lanes in an L, the top region and its two winner macros](doc/images/top_routed.png)
 
-*The top of run 23 as finished (flow of commits 2fe58a2 and f34a8b5), 815.2 x 295.9 um with the notch cut away: lanes 0, 1 and 2 along the bottom, lane 3 and the top region with its cells and fill above, the winner macros along the notch. Drawn by `scripts/layout_picture.py`. The lane of run 11 as finished (flow of commit 1fbe37c), 264.8 x 142.6 um with its eight macros on the short edges, is in [doc/images/lane_routed.png](doc/images/lane_routed.png); the top after its clock tree in run 4 in [doc/images/top_placed.png](doc/images/top_placed.png).*
+*The top of run 24 as finished (flow of commit 63bc7fb), 815.2 x 295.9 um with the notch cut away: lanes 0, 1 and 2 along the bottom, lane 3 and the top region with its cells and fill above, the winner macros along the notch. Drawn by `scripts/layout_picture.py`. The lane of run 11 as finished (flow of commit 1fbe37c), 264.8 x 142.6 um with its eight macros on the short edges, is in [doc/images/lane_routed.png](doc/images/lane_routed.png); the top after its clock tree in run 4 in [doc/images/top_placed.png](doc/images/top_placed.png).*
 
 The design is described in [doc/specification.rst](doc/specification.rst)
 (the specification, with its floorplan and clocking),
@@ -22,49 +22,49 @@ that cover them). Runs are recorded in [runs/](runs/README.rst).
 
 Figures are from the runs named, on the commits given (a run's commit of
 "record" is the commit that adds its record). Lane run 11 comes from the
-flow of commit 1fbe37c. Top run 23 comes from the flow of commit 2fe58a2
-with the ECO fix of f34a8b5, on the views of lane run 11, with the lanes'
-GDS merged in; top run 22 (flow of 2ce9b07) is kept where run 23 was not
-measured. A CI dry run from a clean clone passed on 7ecd7f4. The lane has
-been routed to GDS and run through the whole sign-off: sign-off 6 reads
-`SIGNOFF OPEN` with 28 checks passed and size alone open
-(`runs/lane-route-11.rst`). The top has been routed to GDS with the lane's
-final views and run through the whole sign-off: sign-off 3 of run 23 reads
-`SIGNOFF FAIL` on DRC (the new M6 supply pair is wider than M6 may be), slew
-over the lanes, one setup and one hold endpoint, port skew and clock pin
-slew, with IR drop, LVS and the other checks passing
-(`runs/top-route-16.rst`). The flow of this commit draws that pair at a
-legal width; it has not been routed or signed off yet. The block is not signed off.
+flow of commit 1fbe37c. Top run 24 comes from the flow of commit 63bc7fb,
+on the views of lane run 11, with the lanes' GDS merged in; top run 22
+(flow of 2ce9b07) is kept where later runs were not measured. The figures
+of this README come from runs on commits up to 2ac9bdc; a CI dry run from
+a clean clone passed on 7ecd7f4 and has not yet run on this commit. The lane has been routed to GDS and run through the
+whole sign-off: sign-off 6 reads `SIGNOFF OPEN` with 28 checks passed and
+size alone open (`runs/lane-route-11.rst`). The top has been routed to GDS
+with the lane's final views and run through the whole sign-off: sign-off 5
+of run 24 reads `SIGNOFF OPEN` with slew over the lanes, the port skew of
+the residual capture registers and the lane's size (through the level
+check) open, and DRC, LVS, IR drop, setup and hold at every corner and mode
+and the other checks passing (`runs/top-route-17.rst`). The block is not
+signed off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | 8x8 candidates per lane | 96 cycles at MULTIPLIERS = 4 | 96 cycles (`FIGURE cycles_per_8x8`) | bench `+test=workload`, 6ea8b08 |
 | candidate bus | 8 beats per 8x8 | 8 beats, 8 cycles | bench `+test=workload`, 6ea8b08 |
 | lane cells | about 26,000, ceiling 52,000 | 130,306 at synthesis (127,053 before the array mapping), 125,262 placed, 142,861 routed before the array mapping (missed) | lane synthesis 7; lane runs 9 and 5 |
-| top cells of its own | about 12,000, ceiling 24,000 | 14,312 at synthesis, 18,639 final (run 23; 18,167 in run 22); size passes in sign-off | lane synthesis 7; top run 23, `runs/top-route-16.rst` |
+| top cells of its own | about 12,000, ceiling 24,000 | 14,312 at synthesis, 18,767 final (run 24; 18,639 in run 23); size passes in sign-off | lane synthesis 7; top run 24, `runs/top-route-17.rst` |
 | placed setup at SS, 909 ps | WNS no worse than -45 ps | lane -7.2 ps; top -67.1 ps on three lane 2 scan ports (missed) | lane run 3, 44c75a9; top run 3, 0cec87a |
 | setup and hold, routed lane (sign-off) | met at SS and FF, 5% OCV | met: 36 of 36 items at SS, TT and FF in both modes, setup +5.3 ps at SS, hold +1.2 ps at FF (lane run 11) | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
 | slew and load, routed lane (sign-off) | 320 ps at SS | no pin over, worst 310.9 ps at SS; capacitance worst 17.8 of 23.04 fF (lane run 11); run 10e had 172 pins over | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
 | lane after global route (flow) | met | setup +5.0 ps, TNS 0, hold +9.7 ps with the 10 ps margin, no slew violator, worst clock pin 50.3 ps at TT, after the route fix; incremental routes with congestion reported (GRT-0115) | lane run 11, 2e63380 |
-| top after global route (flow) | met | setup -0.3 ps after repair, hold -4.4 ps, no overflow (run 23); run 22 read +6.2 and -6.2 ps | top run 23, `runs/top-route-16.rst`; top run 22, `runs/top-route-15.rst` |
-| top routed, extracted (ECO stage report) | met | setup -68.2 ps on one residual input, hold -2.6 ps, 0 router violations (run 23); run 22 read +18.4 and +9.4 ps | top run 23, `runs/top-route-16.rst` |
-| top sign-off | `SIGNOFF PASS` | FAIL (sign-off 3): 138 pins over the 320 ps slew limit at SS, worst 925.7 ps, every one on a net that crosses a lane (150 in sign-off 1); setup -70.3 ps on res_data[66]; hold -2.6 ps at FF on one scan input; port registers 80.9 ps from the mean at SS (limit 45.45 ps), from the later clock of the residual capture registers; clock pin slew 73.4 ps at TT on 2 AXI registers; DRC fails on M6.W.2 (4 markers on the 1.2 um M6 supply pair, now 0.624 um in the flow, not yet run); IR drop, LVS, routing, equivalence, gate-level runs, mutants and power pass | top run 23, sign-off 3, `runs/top-route-16.rst` |
+| top after global route (flow) | met | setup -7.1 ps after repair (TNS -18.4 ps), hold -5.0 ps, no overflow (run 24; missed there, met after the ECO); run 23 read -0.3 and -4.4 ps | top run 24, `runs/top-route-17.rst`; top run 23, `runs/top-route-16.rst` |
+| top routed, extracted (ECO stage report) | met | setup +14.0 ps, hold +6.9 ps after one round, 0 router violations (run 24); run 23 read -68.2 and -2.6 ps | top run 24, `runs/top-route-17.rst` |
+| top sign-off | `SIGNOFF PASS` | OPEN (sign-off 5): 131 pins over the 320 ps slew limit at SS, worst 753.0 ps, on 130 nets of which 129 cross a lane (138 pins in sign-off 3); port registers 81.5 ps from the mean at SS (limit 45.45 ps), from the later clock of the residual capture registers; the lane's size, through the level check. DRC, LVS, IR drop, setup and hold at SS, TT and FF in both modes (+14.0 and +6.9 ps), clock pin slew, routing, equivalence, gate-level runs, mutants and power pass | top run 24, sign-offs 4 and 5, `runs/top-route-17.rst` |
 | lane detailed route | no violation | 0 violations after 12 iterations, 3 h 13 min at 10 threads, 44.4 GB (run 11); 5 h 17 min at 8 threads on an earlier machine (run 10e) | `runs/lane-route-11.rst`, 2e63380; `runs/lane-route-10.rst`, c9d838a |
 | routed lane, extracted (ECO stage report) | met, slew 320 ps | setup +5.3 ps (-17.2 ps before the flavor round), hold +1.2 ps, no pin over the slew limit, 2 clock pins at 62.6 ps with SS and FF loaded (run 11); run 10e read 187 slew pins over | `runs/lane-route-11.rst`, 1fbe37c |
 | lane DRC and LVS | no class of error beyond a stock block's | DRC PASS 3 of 3 (258 rules), LVS PASS 7 of 7, 0 of 137,134 nets open (lane run 11) | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
 | lane clock tree | port registers within 5% of the period or 30 ps of the mean, slew 60 ps at TT | sign-off (limit 45.45 ps): port registers at most +31.7 ps at SS, slew 51.24 ps at TT; the project's script, which holds port registers to the stricter 30 ps, reads -18.6 to +31.7 ps at SS (one register over), -14.7 to +26.6 ps at TT, mean insertion 427.5 ps at SS | sign-off 5 and `scripts/clock_tree.tcl`, lane run 11, 1fbe37c |
-| top clock tree | lane clk pins early by the lane's insertion delay; port registers as for the lane; slew 60 ps at TT | lane clk pins early by 317 to 333 ps at TT against the lane's mean insertion of 321.9 ps; port registers up to +55.6 ps at TT and +44.1 ps at FF (residual capture registers, later clock); 108.9 ps of slew at lane 2's clk pin at TT (missed) | `scripts/clock_tree.tcl` (`make clock-tree-top`), top run 22 |
+| top clock tree | lane clk pins early by the lane's insertion delay; port registers as for the lane; slew 60 ps at TT | lane clk pins early by 313.5 to 326.1 ps at TT against the lane's mean insertion of 321.9 ps; port registers up to +60.1 ps at TT, +81.5 ps at SS and +47.3 ps at FF (residual capture registers, later clock); 115.8 ps of slew at lane 2's clk pin at TT (missed) | `scripts/clock_tree.tcl` (`make clock-tree-top`), top run 24 |
 | cost path | within 5 cycles | 3 register stages and a 2-cycle grant wait: 5 | `scripts/cost_path.py`, 0cec87a |
 | lane utilization | 53% | 53.0% of 36,877 um2 at global placement (band 53 +- 1.5) | lane run 10, 29e2212 |
 | plain channels | at most 12 um | 10.37 and 10.80 um, no rows | top runs 2 to 8 |
-| SLVT share | at most 35% of cells | lane 16.1% routed (run 11); top 14.0% final (run 23) | lane run 11, top run 23 |
-| scan | every register a scan flop, every chain shifts | all 18 top chains shift through the final netlists, the 16 that pass through the lanes included (143 to 3,886 flops a chain, 3,950 cycles each, no mismatch) | `make check-scan-top` (`scripts/scan_shift.py`), lane run 11 and top run 22 |
+| SLVT share | at most 35% of cells | lane 16.1% routed (run 11); top 13.7% final (run 24) | lane run 11, top run 24 |
+| scan | every register a scan flop, every chain shifts | all 18 top chains shift through the final netlists, the 16 that pass through the lanes included (143 to 3,886 flops a chain, 3,950 cycles each, no mismatch) | `make check-scan-top` (`scripts/scan_shift.py`), lane run 11 and top run 24 |
 | four-state reset | no control output unknown after reset | none (Icarus, 1,484 cycles) | `scripts/xcheck.py` |
 | coverage | 90% of lines and branches | top 99.90% and 99.27%, lane 99.86% and 98.96%; lane PASS again in its sign-off run | `signoff --only coverage`, 6ea8b08; `runs/lane-signoff-1.rst` |
 | mutants | 26 of 30, 14 of 20 in control | lane PASS; top 29 of 30 and 20 of 20 | `make ci` from a clean clone, 66c60e2 |
 | lane power and IR drop (sign-off) | IR drop at most 1% | 94.83 mW at TT on the workload; drop 0.56% on VDD and 0.58% on VSS | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
-| top power and IR drop (sign-off) | IR drop at most 2% | 400.2 mW at TT on the workload; drop 1.41% on VDD and 1.82% on VSS at the bump points of `signoff/rdo_top.bumps.toml` (6.48% and 6.66% in run 22); the flow's narrowed M6 pair reads 1.42% and 1.45% in sign-off's IR script on run 23's layout, not in a sign-off run | top run 23, sign-off 3, `runs/top-route-16.rst` |
-| flat timing | met in both modes at SS and FF | setup -98.1 ps at SS (func) on lane 2's candidate inputs from dispatch, TNS -2,235 ps; hold -23.5 ps at SS in the top's own paths (both modes) and -19.9 ps at FF in shift mode; func at FF passes, +153.0 and +1.2 ps (missed) | `make flat-timing`, lane run 11 and top run 22, record of `runs/top-route-15.rst` |
+| top power and IR drop (sign-off) | IR drop at most 2% | 400.1 mW at TT on the workload; drop 1.41% on VDD and 1.45% on VSS at the bump points of `signoff/rdo_top.bumps.toml` (6.48% and 6.66% in run 22) | top run 24, sign-off 4, `runs/top-route-17.rst` |
+| flat timing | met in both modes at SS and FF | setup -142.0 ps at SS (func) on lane 2's candidate inputs from dispatch, TNS -2,314.7 ps; hold -20.5 ps at SS in the top's own residual paths (both modes); FF passes in both modes, func +176.0 and +1.2 ps (missed) | `make flat-timing`, lane run 11 and top run 24, `runs/top-route-17.rst` |
 
 ## Status
 
@@ -84,14 +84,14 @@ constraint checks pass. The slew and clock-slew misses of run 10e sat
 behind resistive wires, and the flow now prevents them before detailed
 routing: design repair has a fanout limit of 32, and a step on the global
 routes (`flow/lib/route_fix.tcl`) splits clock leaves over 60 ps and
-repairs slew and timing again. The top (run 23) has been routed with no
+repairs slew and timing again. The top (run 24) has been routed with no
 router violation on the views of that lane, written to GDS with the lanes
-merged in, and signed off; its IR drop, LVS, routing, equivalence,
-gate-level runs, mutants and power pass. Its grid is strongest across the
-middle of each lane, where sign-off's IR analysis feeds a lane's current
-into its supply straps (`runs/top-route-16.rst`). An ECO
-stage (`flow/lib/eco.tcl`) runs on the routed database of each level before
-finishing.
+merged in, and signed off; its DRC, LVS, IR drop, setup and hold, routing,
+equivalence, gate-level runs, mutants and power pass. Its grid is strongest
+across the middle of each lane, where sign-off's IR analysis feeds a lane's
+current into its supply straps (`runs/top-route-16.rst`). An ECO stage
+(`flow/lib/eco.tcl`) runs on the routed database of each level before
+finishing, with a second round at the top if the first leaves a miss.
 
 Open items, each with its figure and cause in `runs/` and a row in
 `signoff/pending`:
@@ -108,33 +108,28 @@ Open items, each with its figure and cause in `runs/` and a row in
   large run. Lane run 11's detailed routing took 3 h 13 min and 44.4 GB
   at 10 threads on a faster machine.
 - The top's nets that cross a lane carry no buffer over it, so their
-  wires set their slew: 138 pins over the 320 ps limit at SS (worst
-  925.7 ps) in run 23, 99 of them driven by lane 2's outputs, whose
-  buffers are sized for the limits' 10 fF port load, 36 residual inputs
-  over lane 3, the clk buffer's net and two candidate wires. With larger
-  drivers the nets over the limit that T drives fell from 25 to two. The wide crossing rule that
-  would lower the wires' resistance stopped global routing in top run 11
-  and is not in the flow.
-- DRC fails on M6.W.2: the 1.2 um M6 supply pair of run 23 is wider than
-  the 0.64 um that M6 allows. The flow now draws it at 0.624 um, which has
-  not been routed and signed off.
-- Setup misses by 70.3 ps at SS on one residual input (res_data[66]),
-  after the ECO's design repair added two buffers to it; top run 22 passed
-  at +16.0 ps. Hold misses by 2.6 ps at FF on one scan input. The shift
-  mode's hold misses between clk and aclk of run 22 are gone.
+  wires set their slew: 131 pins on 130 nets over the 320 ps limit at SS
+  (worst 753.0 ps) in run 24. 93 nets are driven by lane 2's outputs,
+  whose buffers are sized for the limits' 10 fF port load, 36 are residual
+  inputs over lane 3, and one is a net in T behind a BUFx2 (328.1 ps). The
+  wide crossing rule that would lower the wires' resistance stopped global
+  routing in top run 11 and is not in the flow.
 - The residual capture registers take a later clock
-  (`flow/rdo_top/clock_inputs.tcl`), which gives the crossings their setup
-  and puts the port registers 80.9 ps from the mean at SS against
-  45.45 ps. Two AXI registers' clock pins read 73.4 ps of slew at TT
-  against 60 ps.
-- Flat timing (top run 22, not run again on run 23) misses setup by
-  98.1 ps at SS on lane 2's candidate inputs, where sign-off of the top
-  through the lane's Liberty view read +16.0 ps. The view's setup and hold
-  at the lane's inputs are scalars, so the slow transition at the end of a
-  crossing does not slow the lane's first input buffer there as it does in
-  flat timing; how much of the difference that explains was not measured.
-  Hold missed by 23.5 ps at SS in the top's own paths and by 19.9 ps at FF
-  in shift mode on seven AXI read-data endpoints.
+  (`flow/rdo_top/clock_inputs.tcl`), which gives the residual inputs their
+  setup across lane 3 and puts the port registers 81.5 ps from the mean at
+  SS against 45.45 ps. The residual ports must enter on the west edge,
+  which lane 3 fills above the lane 0 / lane 3 channel, so each crosses
+  about 267 um of lane.
+- The project's clock-tree script reads 115.8 ps of slew at lane 2's clk
+  pin at TT against 60 ps (108.9 ps in run 22).
+- Flat timing misses setup by 142.0 ps at SS on lane 2's candidate inputs
+  (98.1 ps in run 22), where sign-off of the top through the lane's
+  Liberty view passes. The view's setup and hold at the lane's inputs are
+  scalars, so the slow transition at the end of a crossing does not slow
+  the lane's first buffer there (a hold buffer, 575.6 ps on the worst path)
+  as it does in flat timing. Hold misses by 20.5 ps at SS in the top's own
+  residual paths, where flat timing's mean clock arrival, taken over the
+  lanes' registers as well, lies earlier than sign-off's.
 - One mutant at the top survives (`runs/coverage-1.rst`): a bit of an event
   counter's saturation compare, which needs 65,528 events on one counter.
 
