@@ -114,3 +114,16 @@ The project's own checks on run 24
   timing's mean clock arrival, taken over the lanes' registers too, sits
   earlier than sign-off's. FF passes in both modes (+176.0 and +1.2 ps in
   func).
+
+Probe: the drivers of lane 2's candidate inputs
+-----------------------------------------------
+
+A copy of the flat timing script (func, SS, kept out of the repository)
+resized every top-level driver of lane 2's 128 candidate inputs to a
+BUFx16f or INVx13 of its flavor before reporting. The worst path gained
+21.0 ps (-142.0 to -121.0 ps) and the TNS halved (-2,314.7 to
+-1,274.9 ps). The driver is not the cause. Each candidate bit is one top
+net to three lanes' pins (cand_data[83]: 84.5 fF, 9.9 kOhm over all its
+branches in the top's SPEF), so lane 2's end sits behind the other lanes'
+wires. Giving each lane its own branch and driver in T is the change this
+points to. It has not been tried.

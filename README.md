@@ -127,7 +127,9 @@ Open items, each with its figure and cause in `runs/` and a row in
   Liberty view passes. The view's setup and hold at the lane's inputs are
   scalars, so the slow transition at the end of a crossing does not slow
   the lane's first buffer there (a hold buffer, 575.6 ps on the worst path)
-  as it does in flat timing. Hold misses by 20.5 ps at SS in the top's own
+  as it does in flat timing. Each candidate bit is one top net to three
+  lanes, and larger drivers in T gained only 21 ps in a probe
+  (`runs/top-route-17.rst`). Hold misses by 20.5 ps at SS in the top's own
   residual paths, where flat timing's mean clock arrival, taken over the
   lanes' registers as well, lies earlier than sign-off's.
 - One mutant at the top survives (`runs/coverage-1.rst`): a bit of an event
