@@ -1,5 +1,10 @@
 # Jackstay-RDO build
 
+# Recipes run in bash with pipefail, so that a check piped into tee fails
+# its recipe.
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD ?= openroad
@@ -290,12 +295,22 @@ ci-flow: check-lane $(TOP)/synth.done check-xprop check-cost-path
 	signoff run signoff/rdo_lane.toml --early $(LANE)/results/3_3_place_gp.odb
 	signoff run signoff/rdo_top.toml --early $(TOP)/results/1_2_yosys.v
 
-# CI: the model's own tests, the function checks of both levels (lock, design,
-# testbench, coverage and mutants), then the flow's part.
+# CI: the model's own tests, the testbench at MULTIPLIERS = 6, the function
+# checks of both levels (lock, design, testbench, coverage and mutants), then
+# the flow's part.
 SIGNOFF_CI := build/signoff-ci
 
 test-model:
 	python3 -m pytest -q model/tests
+
+# The testbench at MULTIPLIERS = 6, where RDOQ sets the 8x8 rate of 64
+# cycles: the sustained runs, and function runs of every size. A run listed
+# in tb/pending is printed as open.
+.PHONY: bench-multipliers
+bench-multipliers:
+	$(PYTHON) scripts/bench_at.py --multipliers 6 --work build/bench-m6 --pending tb/pending \
+	  "+test=sustained +seed=13" "+test=workload +seed=5" "+test=kept4x4 +seed=6" "+test=sizes +seed=1" \
+	  "+test=groups +seed=3"
 
 # CI runs these side by side (make -j 3): two sign-off runs of 3 cores and
 # the flow's 8.
@@ -307,7 +322,7 @@ signoff-lane-function:
 signoff-top-function:
 	signoff run signoff/rdo_top.toml -j 3 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/rdo_top
 
-ci: test-model
+ci: test-model bench-multipliers
 	mkdir -p $(SIGNOFF_CI)
 	$(MAKE) signoff-lane-function > $(SIGNOFF_CI)/lane-function.log 2>&1 & lane=$$!; \
 	$(MAKE) signoff-top-function > $(SIGNOFF_CI)/top-function.log 2>&1 & top=$$!; \

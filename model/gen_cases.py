@@ -474,15 +474,17 @@ def all_kept(case, rng, size, chroma, intra, lam, count=4):
             return [candidate for _, candidate in sorted(zip(costs, candidates), key=lambda pair: -pair[0])]
 
 
-def case_workload(size, seed):
+def case_workload(size, seed, name=None, tus=64, count=4):
     rng = random.Random(seed)
-    case = Case(f"workload{size}", f"64 TUs of four {size}x{size} candidates, each beating the one before",
+    words = {1: "one", 2: "two", 3: "three", 4: "four", 16: "sixteen"}
+    case = Case(name or f"workload{size}",
+                f"{tus} TUs of {words[count]} {size}x{size} candidates, each beating the one before",
                 plausible_tables(seed))
     lam = lambda_for_qp(30)
-    for index in range(64):
+    for index in range(tus):
         chroma = int(index % 4 == 3)
         intra = rng.randint(0, 1)
-        case.add_tu(all_kept(case, rng, size, chroma, intra, lam), chroma, intra, lam)
+        case.add_tu(all_kept(case, rng, size, chroma, intra, lam, count), chroma, intra, lam)
     return case
 
 
@@ -628,6 +630,7 @@ CASES = {
     "neighbours": case_neighbours,
     "workload8": lambda: case_workload(8, 106),
     "workload4": lambda: case_workload(4, 113),
+    "sustained8": lambda: case_workload(8, 117, "sustained8", tus=48, count=16),
     "nordoq": case_nordoq,
     "qpsweep": case_qpsweep,
     "extremes": case_extremes,

@@ -94,7 +94,6 @@ module rdo_dispatch
   logic [3:0]           pick_lane [4];
   logic [1:0]           pick_next_rr [4];
 
-  assign tus_open = (open_count != 4'd0);
 
   // Port registers. The residual inputs cross lane 3 to reach us and arrive
   // late, so every input is loaded into a register in every cycle with no
@@ -199,6 +198,11 @@ module rdo_dispatch
   assign err_tu = accept && at_boundary && !tu_active && !hdr_first && !hunting;
   assign err_sop = accept && !at_boundary && hdr_sop;
 
+  // A TU is open from its first beat, which may wait in the port or skid
+  // registers, through its count a cycle after dispatch takes that beat
+  // (tu_open), until its last level word has left.
+  assign tus_open = (open_count != 4'd0) || tu_open || (beat_valid && hdr_first);
+
   // Lane choice for a first beat
   logic [1:0] start_size;
   logic       lane_found;
@@ -300,7 +304,9 @@ module rdo_dispatch
 
   logic port_ready_next;
 
-  assign port_ready_next = tables_valid && !padding_next && !park
+  // Only a beat that may open a TU needs complete tables: a TU being sent is
+  // finished when a burst fails or a refresh waits.
+  assign port_ready_next = (tables_valid || !next_opens) && !padding_next && !park
                         && (main_free ? fits_next && (!port_ready || fits_held) : fits_held);
 
   // res_ready has a register of its own, whose only load is the pin, so that

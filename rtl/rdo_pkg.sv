@@ -1,8 +1,13 @@
 // Jackstay-RDO shared parameters, header fields and constant tables
 package rdo_pkg;
 
-  // multipliers in each transform engine (3 to 6)
+  // multipliers in each transform engine (3 to 6); RDO_MULTIPLIERS sets
+  // another value for a simulation of the testbench at that setting
+`ifdef RDO_MULTIPLIERS
+  localparam int MULTIPLIERS = `RDO_MULTIPLIERS;
+`else
   localparam int MULTIPLIERS = 4;
+`endif
 
   // scan chains
   localparam int LANE_SCAN_CHAINS = 4;

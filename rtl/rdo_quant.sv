@@ -1,7 +1,7 @@
 // Quantization, RDOQ and dequantization error of the lane, one coefficient a cycle.
-// A block is issued as a setup slot, which fetches its pattern-3 sig entry,
-// and then its coefficients in reverse scan, each moving down a fixed pipeline
-// with no stall. The sig table is read per coefficient at stage 8, the gt1
+// A block is issued as its coefficients in reverse scan, one a cycle, each
+// moving down a fixed pipeline with no stall, and the next block follows with
+// no gap. The sig table is read per coefficient at stage 8, the gt1
 // entries of a group are prefetched while it is issued, and the c1 loop sits
 // at stage 13. Levels, errors and the rate follow at stages 16 and 17.
 module rdo_quant
@@ -143,7 +143,7 @@ module rdo_quant
     end
   end
 
-  // qp / 6 and qp % 6 a cycle after the take, during the setup slot
+  // qp / 6 and qp % 6 a cycle after the take, while the first slot issues
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken <= 1'b0;
@@ -161,7 +161,6 @@ module rdo_quant
 
   // issue
   logic       issue_valid;
-  logic       issue_setup;
   logic       issue_bank;
   logic [1:0] issue_size;
   logic [3:0] issue_p;
@@ -175,8 +174,9 @@ module rdo_quant
   logic       awaiting_write;
   logic       older_reads;
   logic       room;
+  logic [1:0] room_size;
 
-  assign room = err_room[issue_size] && ring_room[issue_size] && !awaiting_write;
+  assign room = err_room[room_size] && ring_room[room_size] && !awaiting_write;
 
   rdo_quant_scan u_scan (
     .clk              (clk),
@@ -186,8 +186,8 @@ module rdo_quant
     .launch_bank      (take_bank),
     .room             (room),
     .ready            (scan_ready),
+    .room_size        (room_size),
     .slot_valid       (issue_valid),
-    .slot_setup       (issue_setup),
     .slot_bank        (issue_bank),
     .slot_size        (issue_size),
     .slot_p           (issue_p),
@@ -230,7 +230,6 @@ module rdo_quant
 
   // slot pipeline, indexed by cycles since issue
   logic               stage_valid [1:16];
-  logic               stage_setup [1:9];
   logic               stage_block_first [1:16];
   logic               stage_block_last [1:16];
   logic               stage_bank [1:16];
@@ -249,21 +248,14 @@ module rdo_quant
         stage_block_first[k] <= 1'b0;
         stage_block_last[k] <= 1'b0;
       end
-      for (int k = 1; k <= 9; k++) begin
-        stage_setup[k] <= 1'b0;
-      end
     end else begin
       stage_valid[1] <= issue_valid;
       stage_block_first[1] <= issue_block_first;
       stage_block_last[1] <= issue_block_last;
-      stage_setup[1] <= issue_setup;
       for (int k = 2; k <= 16; k++) begin
         stage_valid[k] <= stage_valid[k - 1];
         stage_block_first[k] <= stage_block_first[k - 1];
         stage_block_last[k] <= stage_block_last[k - 1];
-      end
-      for (int k = 2; k <= 9; k++) begin
-        stage_setup[k] <= stage_setup[k - 1];
       end
     end
   end
@@ -408,7 +400,6 @@ module rdo_quant
   rdo_quant_ctx u_ctx_clear (
     .size    (size_s7),
     .chroma  (bank_chroma[stage_bank[7]]),
-    .setup   (stage_setup[7]),
     .gx      (stage_gx[7]),
     .gy      (stage_gy[7]),
     .xp      (inner_s7[1:0]),
@@ -421,7 +412,6 @@ module rdo_quant
   rdo_quant_ctx u_ctx_coded (
     .size    (size_s7),
     .chroma  (bank_chroma[stage_bank[7]]),
-    .setup   (stage_setup[7]),
     .gx      (stage_gx[7]),
     .gy      (stage_gy[7]),
     .xp      (inner_s7[1:0]),
@@ -444,12 +434,37 @@ module rdo_quant
   // For (0,0) and (W-1,W-2) the lower neighbour is the group just finished.
   // The first five slots of these groups read as if it were not coded. Where
   // this can change the context (group (0,0) with its right neighbour coded)
-  // the pattern-3 entry stands in for the other outcome, and for (W-1,W-2)
+  // the pattern-3 entry of the block stands in for the other outcome, and for (W-1,W-2)
   // the first five positions have the same context either way.
-  assign sig_read = stage_valid[8] || stage_setup[8];
+  assign sig_read = stage_valid[8];
   assign sig_address = (stage_below_prev[8] && stage_p[8] < 4'd11 && below_coded) ? address_coded_s8 : address_clear_s8;
 
-  // stage 9: sig entry of the coefficient, or the pattern-3 entry of the block
+  // The pattern-3 entries of group (0,0), one for each of 8x8 and larger TUs
+  // in luma and in chroma, are kept in registers as the sig table is written,
+  // since the sig macro is read by a coefficient in every cycle. The entry of
+  // a block is picked when its first slot is at stage 9, when the slots of
+  // group (0,0) of the block before that use it have passed stage 14.
+  function automatic logic [5:0] pattern_address(input logic [1:0] kind);
+    // kind = {chroma, size > 8x8}: context offset + 2, chroma after 27 entries
+    case (kind)
+      2'd0: return 6'd11;
+      2'd1: return 6'd23;
+      2'd2: return 6'd38;
+      default: return 6'd41;
+    endcase
+  endfunction
+
+  logic [27:0] pattern_table [4];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (sig_write && rtw_addr == pattern_address(2'(k))) begin
+        pattern_table[k] <= rtw_data;
+      end
+    end
+  end
+
+  // stage 9: sig entry of the coefficient, and the pattern-3 entry of the block
   logic [27:0]        sig_entry_carry [10:14];
   logic signed [14:0] sig_delta;
   logic [27:0]        pattern_entry;
@@ -459,8 +474,8 @@ module rdo_quant
     if (stage_valid[9]) begin
       sig_entry_carry[10] <= sig_data;
     end
-    if (stage_setup[9]) begin
-      pattern_entry <= sig_data;
+    if (stage_block_first[9]) begin
+      pattern_entry <= pattern_table[{bank_chroma[stage_bank[9]], bank_size[stage_bank[9]] != 2'd1}];
     end
     sig_delta <= 15'(sig_entry_carry[10][13:0]) - 15'(sig_entry_carry[10][27:14]);
     pattern_delta <= 15'(pattern_entry[13:0]) - 15'(pattern_entry[27:14]);
@@ -640,9 +655,6 @@ module rdo_quant
     in_flight = issue_valid || !scan_ready || blk_take;
     for (int k = 1; k <= 16; k++) begin
       in_flight = in_flight || stage_valid[k];
-    end
-    for (int k = 1; k <= 9; k++) begin
-      in_flight = in_flight || stage_setup[k];
     end
   end
 

@@ -2,7 +2,6 @@
 module rdo_quant_ctx (
   input  logic [1:0] size,
   input  logic       chroma,
-  input  logic       setup,
   input  logic [2:0] gx,
   input  logic [2:0] gy,
   input  logic [1:0] xp,
@@ -38,8 +37,7 @@ module rdo_quant_ctx (
     endcase
   end
 
-  // The setup slot reads the pattern-3 entry of group (0,0).
-  assign pattern = setup ? 2'd3 : {below, right};
+  assign pattern = {below, right};
 
   always_comb begin
     case (pattern)
@@ -53,7 +51,7 @@ module rdo_quant_ctx (
   always_comb begin
     if (chroma) begin
       offset = (size == 2'd1) ? 5'd9 : 5'd12;
-    end else if ((gx != 3'd0 || gy != 3'd0) && !setup) begin
+    end else if (gx != 3'd0 || gy != 3'd0) begin
       offset = (size == 2'd1) ? 5'd12 : 5'd24;
     end else begin
       offset = (size == 2'd1) ? 5'd9 : 5'd21;
@@ -61,9 +59,9 @@ module rdo_quant_ctx (
   end
 
   always_comb begin
-    if (size == 2'd0 && !setup) begin
+    if (size == 2'd0) begin
       sig = {2'd0, map4};
-    end else if (gx == 3'd0 && gy == 3'd0 && xp == 2'd0 && yp == 2'd0 && !setup) begin
+    end else if (gx == 3'd0 && gy == 3'd0 && xp == 2'd0 && yp == 2'd0) begin
       sig = 6'd0;
     end else begin
       sig = {1'b0, offset} + {4'd0, pattern_sig};

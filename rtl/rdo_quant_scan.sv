@@ -1,6 +1,7 @@
-// RDOQ issue order: a setup slot, then every coefficient of the block in reverse scan.
-// After the setup slot the block waits until room is shown and then issues one
-// coefficient a cycle with no gap. Groups are stepped backwards along the
+// RDOQ issue order: every coefficient of the block in reverse scan.
+// A block is taken in the last slot of the one before, or while none issues,
+// and issues its first coefficient in the next cycle if room is shown for its
+// size, else once room is shown; then one coefficient a cycle with no gap. Groups are stepped backwards along the
 // diagonal scan, and positions inside a group count p from 15 down to 0.
 module rdo_quant_scan (
   input  logic       clk,
@@ -11,9 +12,9 @@ module rdo_quant_scan (
   input  logic       launch_bank,
   input  logic       room,
   output logic       ready,
+  output logic [1:0] room_size,
 
   output logic       slot_valid,
-  output logic       slot_setup,
   output logic       slot_bank,
   output logic [1:0] slot_size,
   output logic [3:0] slot_p,
@@ -31,6 +32,7 @@ module rdo_quant_scan (
   logic [3:0] diagonal;
   logic [3:0] next_gy;
   logic       start;
+  logic [2:0] launch_group;
 
   assign last_group = 3'((4'd1 << slot_size) - 4'd1);
 
@@ -45,8 +47,11 @@ module rdo_quant_scan (
   assign slot_below_prev = slot_size != 2'd0
                         && (slot_dc_group || (slot_gx == last_group && slot_gy == last_group - 3'd1));
 
-  assign ready = !slot_setup && !waiting && (!slot_valid || slot_block_last);
-  assign start = (slot_setup || waiting) && room;
+  // room is asked for the size of the block being taken, or of the one waiting
+  assign ready = !waiting && (!slot_valid || slot_block_last);
+  assign room_size = launch ? launch_size : slot_size;
+  assign start = waiting && room;
+  assign launch_group = 3'((4'd1 << launch_size) - 4'd1);
 
   // previous diagonal, entered at its smallest y
   assign diagonal = {1'b0, slot_gx} + {1'b0, slot_gy};
@@ -55,7 +60,6 @@ module rdo_quant_scan (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= 1'b0;
-      slot_setup <= 1'b0;
       waiting <= 1'b0;
       slot_bank <= 1'b0;
       slot_size <= 2'd0;
@@ -63,20 +67,16 @@ module rdo_quant_scan (
       slot_gx <= 3'd0;
       slot_gy <= 3'd0;
     end else if (launch) begin
-      slot_valid <= 1'b0;
-      slot_setup <= 1'b1;
+      slot_valid <= room;
+      waiting <= !room;
       slot_bank <= launch_bank;
       slot_size <= launch_size;
+      slot_p <= 4'd15;
+      slot_gx <= launch_group;
+      slot_gy <= launch_group;
     end else if (start) begin
       slot_valid <= 1'b1;
-      slot_setup <= 1'b0;
       waiting <= 1'b0;
-      slot_p <= 4'd15;
-      slot_gx <= last_group;
-      slot_gy <= last_group;
-    end else if (slot_setup) begin
-      slot_setup <= 1'b0;
-      waiting <= 1'b1;
     end else if (slot_valid) begin
       if (slot_block_last) begin
         slot_valid <= 1'b0;

@@ -29,12 +29,15 @@ foreach line [split $log "\n"] {
   }
 }
 
+# check_setup prints nothing on a clean design, so any line it prints (an
+# unconstrained endpoint, unclocked register pins, a multiply clocked pin or
+# a loop) fails the check.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
 set log [sta::redirect_string_end]
 puts $log
-if { [regexp {unconstrained endpoints|no clock|multiple clocks|combinational loop} $log] } {
-  fail "check_setup reports problems"
+if { [string trim $log] ne "" } {
+  fail "check_setup reports: [lindex [split [string trim $log] "\n"] 0]"
 }
 
 # supply pins on the grid nets

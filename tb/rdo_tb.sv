@@ -480,8 +480,11 @@ module rdo_tb;
         else $error("res_ready %b, rt_ready %b, lvl_valid %b while the clk logic is in reset (rst_n low for %0d, high for %0d edges)",
                     res_ready, rt_ready, lvl_valid, rst_low_edges, rst_high_edges);
     end
+    // A TU may be finished with incomplete tables, but none starts. A first
+    // beat can still be taken at the edge after the word that ends a burst.
     if (clk_ever_reset && tables_pending && tables_pending_edges > 2) begin
-      assert (!res_ready) else $error("res_ready high before a complete refresh has landed");
+      assert (!(res_valid && res_ready && res_meta_tu >= 0 && res_meta_beat == 0))
+        else $error("TU %0d started before a complete refresh has landed", res_meta_tu);
     end
     if (clk_ever_reset && level_wait && rst_low_edges <= RESET_STAGES && !clk_in_reset) begin
       assert (lvl_valid) else $error("lvl_valid dropped before lvl_ready");
@@ -646,6 +649,11 @@ module rdo_tb;
 
   task automatic send_tu(input int tu);
     send_beats(tu, 0, tu_beats[tu]);
+    tu_sent[tu] = 1'b1;
+  endtask
+
+  task automatic send_tu_from(input int tu, input int first);
+    send_beats(tu, first, tu_beats[tu] - first);
     tu_sent[tu] = 1'b1;
   endtask
 
@@ -1173,7 +1181,7 @@ module rdo_tb;
   // and TU 40 (the middle half of a shorter case): those cycles times the
   // four lanes, divided by the candidates of TUs 9 to 40. The span of a
   // candidate on res_ is the cycles from its first beat to its last.
-  task automatic test_workload(input string name, input string figure, input int limit);
+  task automatic test_workload(input string name, input string figure, input int limit, input bit check_span = 1'b1);
     int first;
     int last;
     int candidates;
@@ -1213,7 +1221,7 @@ module rdo_tb;
     if (limit > 0) begin
       if (per_candidate > limit + 0.5)
         fail($sformatf("%s: %0.2f cycles per candidate, over the lane rate of %0d", name, per_candidate, limit));
-      if (span > real'(limit) / LANES)
+      if (check_span && span > real'(limit) / LANES)
         fail($sformatf("%s: a candidate holds res_ for %0.2f cycles", name, span));
     end
     check_idle_registers();
@@ -1254,6 +1262,107 @@ module rdo_tb;
     rt_gap_percent = 5;
     lvl_stall_percent = 10;
     run_case(name, CHANGE_MIXED, 1'b1);
+    check_idle_registers();
+  endtask
+
+  // Bursts that fail while a TU is sent. The TU is finished and priced,
+  // ERRORS.rt_length is set, no TU starts until a complete burst has been
+  // written, and STATUS.busy counts a first beat that waits inside the block.
+  task automatic test_refresh_faults();
+    int burst;
+    int tu;
+    int next;
+    int first;
+    int second;
+    longint burst_end;
+    logic [31:0] data;
+
+    res_gap_percent = 0;
+    rt_gap_percent = 0;
+    lvl_stall_percent = 0;
+    burst = bursts_sent;
+
+    // a burst of one header word with rt_last between candidates 0 and 1 of
+    // an 8x8 TU of three, and a TU offered behind it
+    tu = make_zero_tu(1, 3);
+    next = make_zero_tu(1, 1);
+    write_settings(tu);
+    clk_cycles(8);
+    send_beats(tu, 0, 8);
+    rt_offer({1'b1, 32'h8000_0000}, RT_BAD_LAST);
+    clk_cycles(100);
+    fork
+      begin
+        send_beats(tu, 8, 16);
+        tu_sent[tu] = 1'b1;
+        send_tu(next);
+      end
+      begin
+        clk_cycles(300);
+        send_burst(burst);
+        burst_end = cycle;
+      end
+    join
+    wait_drain();
+    if (!tu_done[tu] || !tu_done[next]) fail("a TU sent across a one-word burst did not finish");
+    if (tu_start_cycle[next] < burst_end - 1)
+      fail($sformatf("a TU started at clk cycle %0d, before the complete burst ended at %0d",
+                     tu_start_cycle[next], burst_end));
+    reg_check(REG_ERRORS, 32'h0000_0002);
+    reg_write(REG_ERRORS, 32'h0000_0002);
+
+    // the same word after the third beat of candidate 0 of a 16x16 TU of two
+    tu = make_zero_tu(2, 2);
+    write_settings(tu);
+    clk_cycles(8);
+    send_beats(tu, 0, 3);
+    rt_offer({1'b1, 32'h8000_0000}, RT_BAD_LAST);
+    fork
+      send_tu_from(tu, 3);
+      begin
+        clk_cycles(300);
+        send_burst(burst);
+      end
+    join
+    wait_drain();
+    if (!tu_done[tu]) fail("a TU cut by a one-word burst inside a candidate did not finish");
+    reg_check(REG_ERRORS, 32'h0000_0002);
+    reg_write(REG_ERRORS, 32'h0000_0002);
+
+    // A refresh header taken with the last beat of TU A, and the first beat of
+    // TU B at the next edge. The burst has 129 entries, so it fails at its
+    // 128th, and B's beat waits in the block for a complete burst.
+    first = make_zero_tu(1, 1);
+    second = make_zero_tu(1, 2);
+    write_settings(first);
+    clk_cycles(8);
+    send_beats(first, 0, 7);
+    fork
+      res_offer(res_mem[tu_first_beat[first] + 7], first, 7);
+      rt_offer(rt_mem[burst * REFRESH_WORDS], RT_HEADER);
+    join
+    tu_sent[first] = 1'b1;
+    fork
+      send_tu(second);
+      begin
+        for (int index = 1; index < REFRESH_WORDS - 1; index++)
+          rt_offer(rt_mem[burst * REFRESH_WORDS + index], RT_ENTRY);
+        rt_offer({1'b0, rt_mem[burst * REFRESH_WORDS + REFRESH_WORDS - 1][31:0]}, RT_BAD_LAST);
+        rt_offer({1'b1, 32'h0000_0001}, RT_ENTRY);
+        clk_cycles(280);
+        $display("TU B's first beat %s taken", tu_started[second] ? "was" : "was not");
+        reg_read(REG_STATUS, data);
+        check_equal("STATUS.busy with a first beat waiting for complete tables", data[2],
+                    tu_started[second] && !tu_done[second]);
+        check_equal("STATUS.tables_valid after a failed burst", data[0], 0);
+        send_burst(burst);
+      end
+    join
+    wait_drain();
+    if (!tu_done[first] || !tu_done[second]) fail("a TU whose first beat waited for a refresh did not finish");
+    reg_check(REG_ERRORS, 32'h0000_0002);
+    reg_write(REG_ERRORS, 32'h0000_0002);
+    clk_cycles(8);
     check_idle_registers();
   endtask
 
@@ -1752,7 +1861,11 @@ module rdo_tb;
         "settings": test_cases('{"cfg", "nordoq", "qpsweep", "extremes"});
         "workload": test_workload("workload8", "cycles_per_8x8", 16 * ((24 + MULTIPLIERS - 1) / MULTIPLIERS));
         "kept4x4": test_workload("workload4", "cycles_per_4x4", 0);
-        "refresh": test_refresh("refresh");
+        "sustained": test_workload("sustained8", "cycles_per_8x8_tu16", 16 * ((24 + MULTIPLIERS - 1) / MULTIPLIERS), 1'b0);
+        "refresh": begin
+          test_refresh("refresh");
+          test_refresh_faults();
+        end
         "aresetn": test_axi_reset("axireset");
         "backpressure": test_backpressure("refresh");
         "axi": begin
