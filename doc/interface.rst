@@ -60,8 +60,23 @@ At most eight TUs are open inside the block at once, a TU being open from its
 first beat until its last level word has left on ``lvl_``. The winner levels of
 the open TUs share 512 words (N*N/4 words a TU, so one 32x32 TU takes half),
 allocated in TU order. The first beat of a TU that finds no free slot or too
-few free words waits with ``res_ready`` low. ``res_ready`` is also low while a
-refresh is waiting or being written (see below).
+few free words waits with ``res_ready`` low. The exception is the beat after
+one that breaks the framing (see below): the block takes it before it has
+read the faulty beat, so the first beat of the next TU can be taken with
+eight TUs open or too few words free. It then waits inside the block, with
+``res_ready`` low, until there is room, and its TU is priced with the tables
+in force when it is dispatched.
+
+No TU starts while a refresh is waiting or being written (see below).
+``res_ready`` is decided a cycle ahead, so at a TU boundary it falls at the
+second edge after the refresh's header word, and a TU whose first beat is
+taken at the edge after the header word is priced with either the old or the
+new tables.
+
+With ``lvl_ready`` high, a lane prices an 8x8 candidate in 96 cycles at
+MULTIPLIERS = 4 when TUs have four candidates or more. Eight open TUs do not
+cover the time from a TU's first beat to its last level word, so TUs of
+fewer candidates take more cycles a candidate.
 
 Between two candidates of a TU, the next beat starts the next candidate
 whatever its ``cand`` field. A beat with ``sop`` set inside a candidate is
@@ -72,7 +87,9 @@ closed with the candidates started so far. Dispatch then discards beats until
 one with ``sop`` set and ``cand`` equal to 0. At a TU boundary, a beat that is
 not ``sop`` with ``cand`` equal to 0 is discarded and sets
 ``ERRORS.res_framing``, except while dispatch is already discarding after a
-reset or an earlier framing error.
+reset or an earlier framing error. A framing error is flagged when dispatch
+takes the faulty beat, which can be after a refresh that the beat waits
+behind, so an ERRORS write made meanwhile does not clear it.
 
 Level link
 ----------
@@ -98,10 +115,14 @@ resumes after the last entry. A refresh that arrives while no TU is being sent
 waits only for the lanes. STATUS.refresh_waiting is high from the header word
 until the last entry is written.
 
-A burst with too few or too many entries, or an entry with ``rt_data[31]``
-set, sets ``ERRORS.rt_length``. A header word inside a burst also starts a
-new burst unless it has ``rt_last`` set. The tables are then incomplete and
-``res_ready`` stays low until a complete burst has been written. A word with
+``rt_last`` must be on the 128th entry. An entry with ``rt_last`` before the
+128th, or a 128th entry without it, ends the burst at once and sets
+``ERRORS.rt_length``, and the words up to the next header word are
+discarded. A header word inside a burst sets ``ERRORS.rt_length`` and starts
+a new burst unless it has ``rt_last`` set, and a header word with
+``rt_last`` set is a burst with no entries and sets ``ERRORS.rt_length``.
+The tables are then incomplete: a TU being sent is finished and priced, and
+no new TU starts until a complete burst has been written. A word with
 ``rt_data[31]`` clear where a header is expected is discarded.
 
 After a reset of the clk domain the loader discards words until one with
@@ -114,7 +135,9 @@ AXI4-Lite slave
 
 The slave takes one access at a time. A write needs both its address and its
 data, which may arrive in either order or together. Reads and writes are
-served in turn, and a read waits for a write in progress. All registers are 32
+served in turn, and a read waits for a write in progress. A read whose
+address is taken at the same edge as a write's address or data waits for
+that write, and a read taken before either half of a write is served first. All registers are 32
 bits wide at word addresses. An address with ``addr[1:0]`` not zero gets
 SLVERR, and an address outside the map gets DECERR with read data 0. ``wstrb``
 selects the bytes written. A misaligned address gets SLVERR even when it is
@@ -138,18 +161,28 @@ offset   name           access  reset        contents
 0x020    REFRESH_COUNT  RO      0x00000000   complete refreshes written
 =======  =============  ======  ===========  ================================================
 
-Register bits not listed read 0 and ignore writes. STATUS.busy is high while
-a TU is open, a refresh is in progress, or a lane is not idle.
+Register bits not listed read 0 and ignore writes. TU_COUNT, CAND_COUNT and
+REFRESH_COUNT are 32-bit counters that wrap to 0. STATUS.busy is high while
+a TU is open, a refresh is in progress, or a lane is not idle; a TU's first
+beat that waits inside the block counts as an open TU. STATUS.tables_valid
+is high while the tables hold a complete refresh: it falls when a refresh
+starts writing its entries or a burst fails, and rises with the last entry
+of a complete burst. STATUS.refresh_waiting falls when the burst completes or
+fails.
 
 CTRL, LAMBDA and RDOQ_WEIGHT live on ``aclk``. Dispatch samples them at the
 edge where it accepts the first beat of a TU on ``res_``, and every candidate of that TU is priced with
-those values, so a write during a TU takes effect at the next TU. STATUS,
+those values, so a write during a TU takes effect at the next TU. The
+register changes at the ``aclk`` edge at which the write's ``bvalid`` rises: a
+TU whose first beat is taken at that edge or earlier gets the old value, and
+a later one the new. STATUS,
 ERRORS and the counters live on ``clk`` and a read samples them. Their reset is
 ``rst_n``. Each event is counted on the ``clk`` edge at which it happens, so
 events on consecutive ``clk`` cycles are all counted.
 
 Writing 1 to ``CTRL.count_clear`` clears TU_COUNT, CAND_COUNT and
-REFRESH_COUNT exactly once, a few ``clk`` cycles after the write response.
+REFRESH_COUNT exactly once, at the second ``clk`` edge after the edge at which
+``bvalid`` rises, so a read issued after the response sees the clear.
 Writing 1 to a bit of ERRORS clears it in the same way. An event in the cycle
 in which the clear acts is counted after the clear. A clear written while the
 clk domain is in reset has no effect.

@@ -82,7 +82,8 @@ bits       field      meaning
 
 The candidates of one TU arrive back to back with ``cand`` counting 0, 1, 2
 and so on, the last one with ``last`` set, and all of them have the same size,
-component and intra flag. A TU has at most 16 candidates. The QP may differ
+component and intra flag. The tag of a TU is that of its first candidate,
+which ``lvl_tag`` returns. A TU has at most 16 candidates. The QP may differ
 between candidates. Each candidate is priced with its own QP.
 
 Forward transform
@@ -173,8 +174,8 @@ just before it (1 for the first group processed):
    gctx   = (chroma ? 16 : 0) + 4 * ctxSet + c1
 
 Note that the frozen design gives chroma the luma offset of 2 for every group
-but the first. The ECO in ``eco/`` changes chroma to ``base = 0``, as in the
-standard, and keeps the increment.
+but the first. The chroma ECO, which is to change chroma to ``base = 0`` as in
+the standard and keep the increment, is not done yet.
 
 The significance context ``sctx`` follows the standard's rule for the diagonal
 scan. The coded flag of a group is 1 when any of its levels is nonzero. With
@@ -352,7 +353,12 @@ M       8x8 forward         8x8 inverse         16x16 (forward)
 ======  ==================  ==================  ===================
 
 At M = 5 no schedule gives each MAC whole outputs in five cycles, so the
-engine needs six cycles a transform, as at M = 4. ``cand_ready[s]`` and
+engine needs six cycles a transform, as at M = 4. At M = 6 a lane takes 65.5
+cycles an 8x8 candidate in sustained TUs of sixteen candidates, and 64.7 in
+TUs of four (``make bench-multipliers``), against the engines' 64: the
+forward engine's MACs wait for room in its result queues, whose write-back
+waits while a candidate's beats are written, each beat taking the write port
+of both ft0 and ft1. ``cand_ready[s]`` and
 ``err_room[s]`` are high when the ring has room for size ``s`` and a header
 slot is free. A first beat with no room drops its candidate and pulses
 ``stat_error``. A ``cand_last`` at the wrong beat pulses ``stat_error`` and the
@@ -614,12 +620,17 @@ shown on ``cost_valid`` or ``lvl_valid`` in cycle t is transferred when
 RDOQ takes a block on a cycle with ``blk_valid`` and ``blk_take`` both high.
 It issues the block's first read only when ``err_room`` and ``ring_room`` show
 room and the previous block's first write is at least one cycle old. A block
-is priced in N*N + 1 cycles (one setup cycle reads the pattern-3 ``sig`` entry
-of group (0, 0)), 19 cycles at 4x4. Note that the group just decided is the
+is priced in N*N cycles, and the next block follows with no gap when it is
+ready and room is shown for it. At 4x4 a block takes 19 cycles, since the
+next one waits for the first write of the one before, which comes 17 cycles
+after its first read. Note that the group just decided is the
 lower neighbour of the next group only for group (0, 0) and for group (W-1,
 W-2) of a TU of W x W groups. RDOQ reads the ``sig`` entries of their first
 five positions as if that neighbour were not coded, and in group (0, 0) the
-pattern-3 entry read at setup stands in for the other outcome. In group (W-1,
+pattern-3 entry stands in for the other outcome. The ``sig`` macro is read by a
+coefficient in every cycle, so the four pattern-3 entries of group (0, 0)
+(8x8 and larger, luma and chroma) are kept in registers as the table is
+written. In group (W-1,
 W-2) those five positions have the same context either way.
 
 The level buffer frees words in candidate order. ``ring_room[s]`` is high
@@ -656,7 +667,10 @@ when the TU's last word has been taken on ``lvl_``, so both are used as rings.
 ``res_ready`` for a cycle is decided before the beat taken in the cycle
 before can be read, so it follows from the framing state and must suit both
 the case where that beat came and the case where it did not. Inside a TU it
-stays high. At a TU boundary it stays high when a slot and 256 words are
+is high, except while the next candidate's first beat waits for a lane, and
+for one cycle before the TU's last beat where the source paused just before
+that beat and a 32x32 TU would not fit behind it (no free slot, fewer than
+256 free words, a refresh waiting or incomplete tables). At a TU boundary it stays high when a slot and 256 words are
 free. Otherwise it is low for two cycles while the offered header reaches the
 port registers, and rises if that size fits. The same two cycles follow a
 TU of one 4x4 candidate, because the room counts are registered. It is also

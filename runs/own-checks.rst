@@ -188,6 +188,54 @@ a register added before                lane 2 ``cost_value`` 4 stages,
 ``key_q[2][20]``                       ``FAIL: 6 cycles is above the limit of 5``
 =====================================  ==================================================
 
+SLVT gate and constraint check
+------------------------------
+
+Both run inside the flow. ``scripts/vt_share.py --max-slvt 35`` is the only
+gate of the SLVT share (``signoff`` does not measure it), and its Makefile
+recipes pipe it into ``tee``. The Makefile sets ``SHELL := /bin/bash`` and
+``.SHELLFLAGS := -o pipefail -c`` (commit 214890d), so the recipe's status is
+the script's. Bad input ``tests/cases/vt/all_slvt.v``, two SLVT inverters,
+through the recipe's own line:
+
+.. code-block:: text
+
+   make --eval='vt-probe: ; $(PYTHON) scripts/vt_share.py --name all_slvt \
+     --max-slvt 35 tests/cases/vt/all_slvt.v | tee /tmp/vt_probe.txt' vt-probe
+
+   SLVT                                    2  100.0%
+   FAIL: SLVT share 100.0% is over 35.0%
+   make: *** [<builtin>: vt-probe] Error 1         (exit 2)
+
+The same command with ``SHELL=/bin/sh .SHELLFLAGS=-c``, as the Makefile ran
+before, printed the same FAIL and exited 0.
+
+``scripts/check_constraints.tcl`` fails on any line that ``check_setup
+-verbose -unconstrained_endpoints -no_clock -multiple_clock -loops`` prints,
+as ``scripts/flat_timing.tcl`` does. Bad input
+``tests/cases/constraints/unclocked.v`` with ``unclocked.sdc``: flop ``f2``
+is clocked from an input that no clock names. Its database was written by
+``tests/cases/constraints/make_odb.tcl``, and both runs went through the ORFS
+``run`` target with ``DESIGN_CONFIG=flow/rdo_lane/config.mk``,
+``SDC_FILE=tests/cases/constraints/unclocked.sdc`` and ``CHECK_ODB`` naming
+it:
+
+.. code-block:: text
+
+   Warning: There is 1 unclocked register/latch pin.
+     f2/CLK
+   Warning: There is 1 unconstrained endpoint.
+     f2/D
+
+   FAIL check_setup reports: Warning: There is 1 unclocked register/latch pin.
+   FAIL 6 supply pins without their supply net
+
+The script of 6f6898e printed the same warnings and only the supply
+failure: its pattern (``unconstrained endpoints|no clock|multiple
+clocks|combinational loop``) matches neither the singular endpoint line nor
+the unclocked-register line. The netlist has no supplies or rows, so the
+supply check also fails and the grid check stops on DPL-0027 in both runs.
+
 Not run
 -------
 

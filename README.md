@@ -20,6 +20,14 @@ that cover them). Runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
+The RTL changed at commit 214890d: a TU is finished across a failed refresh
+burst (the block hung after a one-word burst inside a TU), STATUS.busy counts
+a first beat waiting inside the block, and RDOQ prices blocks back to back
+with no setup cycle. The testbench, coverage and mutant figures below are of
+that RTL. Both levels need a new layout run and the whole sign-off again for
+it, and neither has been made: every synthesis, layout, timing and sign-off
+figure below is of the RTL frozen at 0cec87a.
+
 Figures are from the runs named, on the commits given (a run's commit of
 "record" is the commit that adds its record). Lane run 11 comes from the
 flow of commit 1fbe37c. Top run 24 comes from the flow of commit 63bc7fb,
@@ -38,7 +46,8 @@ signed off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| 8x8 candidates per lane | 96 cycles at MULTIPLIERS = 4 | 96 cycles (`FIGURE cycles_per_8x8`) | bench `+test=workload`, 6ea8b08 |
+| 8x8 candidates per lane | 96 cycles at MULTIPLIERS = 4 | 96 cycles (`FIGURE cycles_per_8x8`) in TUs of four candidates; TUs of fewer candidates take more (open) | bench `+test=workload`, 214890d |
+| 8x8 candidates per lane at MULTIPLIERS = 6 | 64 cycles | 65.51 cycles in TUs of sixteen, 64.69 in TUs of four (missed) | `make bench-multipliers`, 214890d, `runs/bench-rates.rst` |
 | candidate bus | 8 beats per 8x8 | 8 beats, 8 cycles | bench `+test=workload`, 6ea8b08 |
 | lane cells | about 26,000, ceiling 52,000 | 130,306 at synthesis (127,053 before the array mapping), 125,262 placed, 142,861 routed before the array mapping (missed) | lane synthesis 7; lane runs 9 and 5 |
 | top cells of its own | about 12,000, ceiling 24,000 | 14,312 at synthesis, 18,767 final (run 24; 18,639 in run 23); size passes in sign-off | lane synthesis 7; top run 24, `runs/top-route-17.rst` |
@@ -60,19 +69,22 @@ signed off.
 | SLVT share | at most 35% of cells | lane 16.1% routed (run 11); top 13.7% final (run 24) | lane run 11, top run 24 |
 | scan | every register a scan flop, every chain shifts | all 18 top chains shift through the final netlists, the 16 that pass through the lanes included (143 to 3,886 flops a chain, 3,950 cycles each, no mismatch) | `make check-scan-top` (`scripts/scan_shift.py`), lane run 11 and top run 24 |
 | four-state reset | no control output unknown after reset | none (Icarus, 1,484 cycles) | `scripts/xcheck.py` |
-| coverage | 90% of lines and branches | top 99.90% and 99.27%, lane 99.86% and 98.96%; lane PASS again in its sign-off run | `signoff --only coverage`, 6ea8b08; `runs/lane-signoff-1.rst` |
-| mutants | 26 of 30, 14 of 20 in control | lane PASS; top 29 of 30 and 20 of 20 | `make ci` from a clean clone, 66c60e2 |
+| coverage | 90% of lines and branches | COVERAGE_FIGURE | `signoff run --only lock,design,bench,coverage,mutants`, 214890d |
+| mutants | 26 of 30, 14 of 20 in control | MUTANTS_FIGURE | `signoff run --only lock,design,bench,coverage,mutants`, 214890d |
+| chroma ECO | a late ECO, laid out and signed off | not done | |
 | lane power and IR drop (sign-off) | IR drop at most 1% | 94.83 mW at TT on the workload; drop 0.56% on VDD and 0.58% on VSS | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
 | top power and IR drop (sign-off) | IR drop at most 2% | 400.1 mW at TT on the workload; drop 1.41% on VDD and 1.45% on VSS at the bump points of `signoff/rdo_top.bumps.toml` (6.48% and 6.66% in run 22) | top run 24, sign-off 4, `runs/top-route-17.rst` |
 | flat timing | met in both modes at SS and FF | setup -142.0 ps at SS (func) on lane 2's candidate inputs from dispatch, TNS -2,314.7 ps; hold -20.5 ps at SS in the top's own residual paths (both modes); FF passes in both modes, func +176.0 and +1.2 ps (missed) | `make flat-timing`, lane run 11 and top run 24, `runs/top-route-17.rst` |
 
 ## Status
 
-The RTL is complete at full size and frozen at commit 0cec87a, its last
-change: from here an RTL change needs a reason from a report, a review or a
-failing test. It
-matches the bit-exact reference model in all twelve testbench runs, and the
-sustained 8x8 workload reaches the locked goal of 96 cycles a candidate.
+The RTL is complete at full size and frozen: an RTL change needs a reason
+from a report, a review or a failing test. Its last change, at commit
+214890d, mends three failing tests (a refresh burst that hung the block, a
+STATUS.busy that read 0, RDOQ's setup cycle) and has not been laid out yet.
+It matches the bit-exact reference model in all twelve testbench runs, and
+the sustained 8x8 workload reaches the locked goal of 96 cycles a candidate.
+The layout below is of the RTL of commit 0cec87a.
 
 The lane (run 11, flow of commit 1fbe37c) has been routed with no router
 violation, written to GDS and run through the whole sign-off, which reads
@@ -93,8 +105,8 @@ current into its supply straps (`runs/top-route-16.rst`). An ECO stage
 (`flow/lib/eco.tcl`) runs on the routed database of each level before
 finishing, with a second round at the top if the first leaves a miss.
 
-Open items, each with its figure and cause in `runs/` and a row in
-`signoff/pending`:
+Open items, each with its figure and cause in `runs/`. Those that a check
+reports are rows of `signoff/pending` or `tb/pending`:
 
 - The lane is five times the planned size (130,306 cells at synthesis and
   118,965 without buffers and ties in sign-off, against an estimate of
@@ -132,8 +144,23 @@ Open items, each with its figure and cause in `runs/` and a row in
   (`runs/top-route-17.rst`). Hold misses by 20.5 ps at SS in the top's own
   residual paths, where flat timing's mean clock arrival, taken over the
   lanes' registers as well, lies earlier than sign-off's.
-- One mutant at the top survives (`runs/coverage-1.rst`): a bit of an event
-  counter's saturation compare, which needs 65,528 events on one counter.
+- The RTL of commit 214890d has not been laid out. Both levels need a new
+  run from synthesis and the whole sign-off again.
+- At MULTIPLIERS = 6 a lane takes 65.51 cycles an 8x8 candidate in
+  sustained TUs of sixteen and 64.69 in TUs of four, against 64
+  (`make bench-multipliers`, rows in `tb/pending`). RDOQ takes every block
+  when it is offered. The forward engine's MACs wait for room in its
+  result queues, whose write-back waits while a candidate's beats are
+  written, since a beat takes the write port of both ft0 and ft1.
+- TUs of fewer than four 8x8 candidates take more than 96 cycles a
+  candidate a lane at MULTIPLIERS = 4, since eight open TUs do not cover a
+  TU's time in the block: 210.6, 139.4 and 102.5 cycles for TUs of one,
+  two and three candidates (`runs/bench-rates.rst`).
+- The chroma ECO (context-set base 0 for chroma, as in the standard) is not
+  done. Its expected levels are in `tests/cases/eco/`.
+- One mutant at the top survives (`runs/coverage-1.rst`): a bit of the
+  compare that prepares an event counter's carry into its upper half, which
+  needs 65,528 events on one counter.
 
 ## Layout of the repository
 
@@ -142,7 +169,7 @@ Open items, each with its figure and cause in `runs/` and a row in
 | `rtl/` | SystemVerilog RTL, one module per file; `rdo_pkg.sv` holds `MULTIPLIERS` |
 | `models/` | behavioural models of the three SRAM macros |
 | `model/` | bit-exact Python reference model and its tests; `gen_cases.py` writes `tests/cases/` |
-| `tb/` | self-checking top-level testbench; `tb/checks/` the benches of the scan and four-state checks |
+| `tb/` | self-checking top-level testbench; `tb/checks/` the benches of the scan and four-state checks; `tb/pending` the testbench runs that miss |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | ORFS configuration and Tcl scripts per level, and the shared Tcl library |
 | `scripts/` | the project's own checks: floorplan, constraints, Vt share, scan shift, four-state reset, cost path, clock tree, flat timing, bump points |
@@ -166,8 +193,9 @@ CI runs `bash .ci/run`, which installs pytest and runs:
 make ci
 ```
 
-This runs the reference model's tests, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the lane's flow through
+This runs the reference model's tests, the testbench at MULTIPLIERS = 6
+(`make bench-multipliers`, whose misses are rows of `tb/pending`),
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane's flow through
 global placement with `scripts/check_floorplan.py` and the constraint check,
 the top's synthesis, the four-state and cost-path checks, and `signoff run
 --early` at both levels. The later stages run with `make finish-lane`,
