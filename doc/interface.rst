@@ -67,11 +67,10 @@ eight TUs open or too few words free. It then waits inside the block, with
 ``res_ready`` low, until there is room, and its TU is priced with the tables
 in force when it is dispatched.
 
-No TU starts while a refresh is waiting or being written (see below).
-``res_ready`` is decided a cycle ahead, so at a TU boundary it falls at the
-second edge after the refresh's header word, and a TU whose first beat is
-taken at the edge after the header word is priced with either the old or the
-new tables.
+From the second edge after a refresh's header word, no TU starts until the
+refresh has been written (see below). ``res_ready`` is decided a cycle ahead,
+so a first beat can still be taken at the edge after the header word, and
+its TU is priced with either the old or the new tables.
 
 With ``lvl_ready`` high, a lane prices an 8x8 candidate in 96 cycles at
 MULTIPLIERS = 4 when TUs have four candidates or more. Eight open TUs do not
