@@ -305,10 +305,10 @@ test-model:
 
 # The testbench at MULTIPLIERS = 6, where RDOQ sets the 8x8 rate of 64
 # cycles: the sustained runs, and function runs of every size. A run listed
-# in tb/pending is printed as open.
+# in tb/pending, when there is one, is printed as open.
 .PHONY: bench-multipliers
 bench-multipliers:
-	$(PYTHON) scripts/bench_at.py --multipliers 6 --work build/bench-m6 --pending tb/pending \
+	$(PYTHON) scripts/bench_at.py --multipliers 6 --work build/bench-m6 $(if $(wildcard tb/pending),--pending tb/pending) \
 	  "+test=sustained +seed=13" "+test=workload +seed=5" "+test=kept4x4 +seed=6" "+test=sizes +seed=1" \
 	  "+test=groups +seed=3"
 

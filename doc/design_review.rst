@@ -39,8 +39,7 @@ Serious findings
      - ``+test=workload`` (8x8) and ``+test=kept4x4``, where every
        candidate beats the last, and at MULTIPLIERS = 6 the same runs and
        ``+test=sustained`` (TUs of sixteen kept 8x8 candidates) in ``make
-       bench-multipliers``, which check the levels; the 8x8 rate at 6 misses
-       (``tb/pending``)
+       bench-multipliers``
    * - R3
      - A group's context set and significance pattern depend on the last
        decision of the group before, so pricing its first coefficients early
@@ -87,9 +86,8 @@ Serious findings
      - The limit is 96 cycles at MULTIPLIERS = 4 (16 x ceil(24 / M)). Note
        that our engine gives each multiplier whole outputs, so M = 5 needs 96
        cycles, not 80. The setting is 4.
-     - ``+test=workload`` at MULTIPLIERS = 4; at 6, ``make
-       bench-multipliers`` reads 65.51 and 64.69 cycles against 64 (rows of
-       ``tb/pending``)
+     - ``+test=workload`` at MULTIPLIERS = 4; ``make bench-multipliers``
+       (``+test=workload`` and ``+test=sustained``) at 6
    * - R8
      - ft0 and ft1 side by side, both R0, put the east macro's pins against
        the west one's back.

@@ -353,12 +353,11 @@ M       8x8 forward         8x8 inverse         16x16 (forward)
 ======  ==================  ==================  ===================
 
 At M = 5 no schedule gives each MAC whole outputs in five cycles, so the
-engine needs six cycles a transform, as at M = 4. At M = 6 a lane takes 65.5
-cycles an 8x8 candidate in sustained TUs of sixteen candidates, and 64.7 in
-TUs of four (``make bench-multipliers``), against the engines' 64: the
-forward engine's MACs wait for room in its result queues, whose write-back
-waits while a candidate's beats are written, each beat taking the write port
-of both ft0 and ft1. ``cand_ready[s]`` and
+engine needs six cycles a transform, as at M = 4. A beat is written into
+both ft0 and ft1 and takes both write ports, so the forward engine's result
+write-back waits while a candidate's beats are written. Its result queues
+hold four words a macro, and eight at M = 6, where four would stop its MACs
+for about 1.5 cycles a block. ``cand_ready[s]`` and
 ``err_room[s]`` are high when the ring has room for size ``s`` and a header
 slot is free. A first beat with no room drops its candidate and pulses
 ``stat_error``. A ``cand_last`` at the wrong beat pulses ``stat_error`` and the

@@ -52,7 +52,13 @@ module rdo_xform_core
   localparam int TERM_WIDTH = INVERSE ? 16 : 20;
   localparam int ACC_WIDTH = 28;
   localparam int BUTTERFLY_WIDTH = INVERSE ? ACC_WIDTH : TERM_WIDTH;
-  localparam int QUEUE_DEPTH = 4;
+  // Result words a macro. At MULTIPLIERS = 6 the forward engine's
+  // write-back waits up to eight cycles while a candidate's beats are
+  // written, and four words a macro stop its MACs for about 1.5 cycles a
+  // block, so it holds eight.
+  localparam int QUEUE_DEPTH = (!INVERSE && MULTIPLIERS == 6) ? 8 : 4;
+  localparam int QW = $clog2(QUEUE_DEPTH);
+  localparam int QUEUE_ENTRIES = 2 * QUEUE_DEPTH;
   // the smallest inverse shift is 7, which leaves this many bits
   localparam int SHIFTED_WIDTH = ACC_WIDTH - 7;
 
@@ -72,8 +78,8 @@ module rdo_xform_core
   typedef struct packed {
     transform_t transform;
     logic       bank;
-    logic [1:0] start0;
-    logic [1:0] start1;
+    logic [QW-1:0] start0;
+    logic [QW-1:0] start1;
   } issued_t;
 
   // words of one pass (N*N/8) in each macro
@@ -513,13 +519,13 @@ module rdo_xform_core
   logic  [6:0] queue_addr  [2][QUEUE_DEPTH];
   logic        queue_kind  [2][QUEUE_DEPTH];
   logic        queue_ready [2][QUEUE_DEPTH];
-  logic  [1:0] queue_head  [2];
-  logic  [1:0] queue_tail  [2];
-  logic  [2:0] queue_count [2];
+  logic [QW-1:0] queue_head  [2];
+  logic [QW-1:0] queue_tail  [2];
+  logic   [QW:0] queue_count [2];
   logic        queue_fits;
 
-  assign queue_fits = (4'(queue_count[0]) + 4'(candidate_words[0]) <= 4'(QUEUE_DEPTH))
-                      && (4'(queue_count[1]) + 4'(candidate_words[1]) <= 4'(QUEUE_DEPTH));
+  assign queue_fits = (5'(queue_count[0]) + 5'(candidate_words[0]) <= 5'(QUEUE_DEPTH))
+                      && (5'(queue_count[1]) + 5'(candidate_words[1]) <= 5'(QUEUE_DEPTH));
 
   // The inverse butterflies after the MACs in a shared register. A transform
   // of another size waits until the previous one has left it.
@@ -655,14 +661,14 @@ module rdo_xform_core
 
   logic         mark;
   issued_t      marked;
-  logic [511:0] placed_word;
-  logic  [31:0] placed_lanes;
+  logic [64*QUEUE_ENTRIES-1:0] placed_word;
+  logic  [4*QUEUE_ENTRIES-1:0] placed_lanes;
 
-  function automatic logic [2:0] queue_slot(input issued_t info, input logic [2:0] word);
-    logic       bank;
-    logic [1:0] entry;
+  function automatic logic [QW:0] queue_slot(input issued_t info, input logic [2:0] word);
+    logic          bank;
+    logic [QW-1:0] entry;
     bank = word[0] ^ info.bank;
-    entry = (bank ? info.start1 : info.start0) + 2'(word[2:1]);
+    entry = (bank ? info.start1 : info.start0) + QW'(word[2:1]);
     return {bank, entry};
   endfunction
 
@@ -676,7 +682,7 @@ module rdo_xform_core
     logic                          placing;
     issued_t                       placing_entry;
     logic        [MULTIPLIERS-1:0] placing_valid;
-    logic  [MULTIPLIERS-1:0][2:0] placing_slot;
+    logic [MULTIPLIERS-1:0][QW:0] placing_slot;
     logic  [MULTIPLIERS-1:0][1:0] placing_lane;
     logic [MULTIPLIERS-1:0][15:0] placing_value;
 
@@ -714,10 +720,10 @@ module rdo_xform_core
       placed_word = '0;
       placed_lanes = '0;
       for (int k = 0; k < MULTIPLIERS; k++) begin
-        for (int e = 0; e < 8; e++) begin
+        for (int e = 0; e < QUEUE_ENTRIES; e++) begin
           for (int l = 0; l < 4; l++) begin
             logic hit;
-            hit = placing_valid[k] && (placing_slot[k] == 3'(e)) && (placing_lane[k] == 2'(l));
+            hit = placing_valid[k] && (placing_slot[k] == (QW+1)'(e)) && (placing_lane[k] == 2'(l));
             placed_word[64*e + 16*l +: 16] = placed_word[64*e + 16*l +: 16] | ({16{hit}} & placing_value[k]);
             placed_lanes[4*e + l] = placed_lanes[4*e + l] | hit;
           end
@@ -829,7 +835,7 @@ module rdo_xform_core
       placed_word = '0;
       placed_lanes = '0;
       for (int q = 0; q < 32; q++) begin
-        logic               [2:0] slot;
+        logic              [QW:0] slot;
         logic [SHIFTED_WIDTH-1:0] sample;
         logic              [15:0] clipped;
         logic                     negative;
@@ -841,9 +847,9 @@ module rdo_xform_core
           clipped = {negative, {15{!negative}}};
         end
         slot = queue_slot(placing_entry, 3'(q >> 2));
-        for (int e = 0; e < 8; e++) begin
+        for (int e = 0; e < QUEUE_ENTRIES; e++) begin
           logic hit;
-          hit = placing && (q < (4 << placing_entry.transform.source.size)) && (slot == 3'(e));
+          hit = placing && (q < (4 << placing_entry.transform.source.size)) && (slot == (QW+1)'(e));
           placed_word[64*e + 16*(q%4) +: 16] = placed_word[64*e + 16*(q%4) +: 16] | ({16{hit}} & clipped);
           placed_lanes[4*e + q%4] = placed_lanes[4*e + q%4] | hit;
         end
@@ -865,13 +871,13 @@ module rdo_xform_core
   logic [1:0] pop_result;
   logic [1:0] pop;
   logic       result_turn;
-  logic [1:0] head [2];
+  logic [QW-1:0] head [2];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       logic ready;
       head[b] = queue_head[b];
-      ready = (queue_count[b] != 3'd0) && queue_ready[b][head[b]];
+      ready = (queue_count[b] != '0) && queue_ready[b][head[b]];
       if (INVERSE && queue_kind[b][head[b]]) begin
         pop_write[b] = 1'b0;
         pop_result[b] = ready && (result_turn == 1'(b));
@@ -896,19 +902,19 @@ module rdo_xform_core
       end
     end else begin
       for (int b = 0; b < 2; b++) begin
-        queue_count[b] <= queue_count[b] + (start ? candidate_words[b] : 3'd0) - 3'(pop[b]);
-        if (start) queue_tail[b] <= queue_tail[b] + 2'(candidate_words[b]);
+        queue_count[b] <= queue_count[b] + (start ? (QW+1)'(candidate_words[b]) : '0) - (QW+1)'(pop[b]);
+        if (start) queue_tail[b] <= queue_tail[b] + QW'(candidate_words[b]);
         if (pop[b]) begin
-          queue_head[b] <= queue_head[b] + 2'd1;
+          queue_head[b] <= queue_head[b] + QW'(1);
           queue_ready[b][head[b]] <= 1'b0;
         end
       end
       if (mark) begin
         for (int b = 0; b < 2; b++) begin
           for (int m = 0; m < 4; m++) begin
-            logic [1:0] entry;
-            logic [2:0] count;
-            entry = (b == 0 ? marked.start0 : marked.start1) + 2'(m);
+            logic [QW-1:0] entry;
+            logic    [2:0] count;
+            entry = (b == 0 ? marked.start0 : marked.start1) + QW'(m);
             if (marked.transform.source.size == 2'd0) begin
               count = 3'(marked.bank == 1'(b));
             end else begin
@@ -926,15 +932,15 @@ module rdo_xform_core
       for (int b = 0; b < 2; b++) begin
         for (int m = 0; m < 4; m++) begin
           if (3'(m) < candidate_words[b]) begin
-            queue_addr[b][queue_tail[b] + 2'(m)] <= candidate_addr[b][m];
-            queue_kind[b][queue_tail[b] + 2'(m)] <= candidate.source.kind;
+            queue_addr[b][queue_tail[b] + QW'(m)] <= candidate_addr[b][m];
+            queue_kind[b][queue_tail[b] + QW'(m)] <= candidate.source.kind;
           end
         end
       end
     end
-    for (int e = 0; e < 8; e++) begin
+    for (int e = 0; e < QUEUE_ENTRIES; e++) begin
       for (int l = 0; l < 4; l++) begin
-        if (placed_lanes[4*e + l]) queue_data[e / 4][e % 4][16*l +: 16] <= placed_word[64*e + 16*l +: 16];
+        if (placed_lanes[4*e + l]) queue_data[e / QUEUE_DEPTH][e % QUEUE_DEPTH][16*l +: 16] <= placed_word[64*e + 16*l +: 16];
       end
     end
   end
