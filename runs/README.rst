@@ -62,7 +62,7 @@ top-route-17      detailed route (24)    7ecd7f4  n/r         n/r       n/r     
 top-route-17      ECO, GDS (24)          63bc7fb  +14.0       0.0       +6.9    n/a       0      one round; 41 crossing drivers resized
 top-route-17      top sign-off 4         63bc7fb  +14.0       0         +6.9    n/a       0      FAIL on stale drc and slack rows; IR 1.41/1.45%
 top-route-17      top sign-off 5         2ac9bdc    +14.0       0         +6.9    n/a       0      OPEN: 26 pass; slew, port skew, levels open
-bench-rates       testbench, M = 6       214890d  n/a         n/a       n/a     n/a       n/a    8x8 65.51 (TUs of 16), 64.69 (of 4); 64 missed
+bench-rates       testbench, M = 6       204daaa  n/a         n/a       n/a     n/a       n/a    8x8 64.01 (TUs of 16), 64.06 (of 4); 65.51 on 214890d
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
 n/a: not applicable to the stage; n/r: not run yet; warned: the incremental

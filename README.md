@@ -20,11 +20,12 @@ that cover them). Runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-The RTL changed at commit 214890d: a TU is finished across a failed refresh
-burst (the block hung after a one-word burst inside a TU), STATUS.busy counts
-a first beat waiting inside the block, and RDOQ prices blocks back to back
-with no setup cycle. The testbench, coverage and mutant figures below are of
-that RTL. Both levels need a new layout run and the whole sign-off again for
+The RTL changed at commits 214890d and 204daaa: a TU is finished across a
+failed refresh burst (the block hung after a one-word burst inside a TU),
+STATUS.busy counts a first beat waiting inside the block, RDOQ prices blocks
+back to back with no setup cycle, and at MULTIPLIERS = 6 the forward engine
+holds eight result words a macro (its logic at 4 is unchanged). The
+testbench, coverage and mutant figures below are of that RTL. Both levels need a new layout run and the whole sign-off again for
 it, and neither has been made: every synthesis, layout, timing and sign-off
 figure below is of the RTL frozen at 0cec87a.
 
@@ -46,8 +47,8 @@ signed off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| 8x8 candidates per lane | 96 cycles at MULTIPLIERS = 4 | 96 cycles (`FIGURE cycles_per_8x8`) in TUs of four candidates; TUs of fewer candidates take more (open) | bench `+test=workload`, 214890d |
-| 8x8 candidates per lane at MULTIPLIERS = 6 | 64 cycles | 65.51 cycles in TUs of sixteen, 64.69 in TUs of four (missed) | `make bench-multipliers`, 214890d, `runs/bench-rates.rst` |
+| 8x8 candidates per lane | 96 cycles at MULTIPLIERS = 4 | 96 cycles (`FIGURE cycles_per_8x8`) in TUs of four candidates; TUs of fewer candidates take more (open) | bench `+test=workload`, 204daaa |
+| 8x8 candidates per lane at MULTIPLIERS = 6 | 64 cycles | 64.01 cycles in TUs of sixteen, 64.06 in TUs of four | `make bench-multipliers`, 204daaa, `runs/bench-rates.rst` |
 | candidate bus | 8 beats per 8x8 | 8 beats, 8 cycles | bench `+test=workload`, 6ea8b08 |
 | lane cells | about 26,000, ceiling 52,000 | 130,306 at synthesis (127,053 before the array mapping), 125,262 placed, 142,861 routed before the array mapping (missed) | lane synthesis 7; lane runs 9 and 5 |
 | top cells of its own | about 12,000, ceiling 24,000 | 14,312 at synthesis, 18,767 final (run 24; 18,639 in run 23); size passes in sign-off | lane synthesis 7; top run 24, `runs/top-route-17.rst` |
@@ -69,8 +70,8 @@ signed off.
 | SLVT share | at most 35% of cells | lane 16.1% routed (run 11); top 13.7% final (run 24) | lane run 11, top run 24 |
 | scan | every register a scan flop, every chain shifts | all 18 top chains shift through the final netlists, the 16 that pass through the lanes included (143 to 3,886 flops a chain, 3,950 cycles each, no mismatch) | `make check-scan-top` (`scripts/scan_shift.py`), lane run 11 and top run 24 |
 | four-state reset | no control output unknown after reset | none (Icarus, 1,484 cycles) | `scripts/xcheck.py` |
-| coverage | 90% of lines and branches | COVERAGE_FIGURE | `signoff run --only lock,design,bench,coverage,mutants`, 214890d |
-| mutants | 26 of 30, 14 of 20 in control | MUTANTS_FIGURE | `signoff run --only lock,design,bench,coverage,mutants`, 214890d |
+| coverage | 90% of lines and branches | COVERAGE_FIGURE | `signoff run --only lock,design,bench,coverage,mutants`, 204daaa |
+| mutants | 26 of 30, 14 of 20 in control | MUTANTS_FIGURE | `signoff run --only lock,design,bench,coverage,mutants`, 204daaa |
 | chroma ECO | a late ECO, laid out and signed off | not done | |
 | lane power and IR drop (sign-off) | IR drop at most 1% | 94.83 mW at TT on the workload; drop 0.56% on VDD and 0.58% on VSS | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
 | top power and IR drop (sign-off) | IR drop at most 2% | 400.1 mW at TT on the workload; drop 1.41% on VDD and 1.45% on VSS at the bump points of `signoff/rdo_top.bumps.toml` (6.48% and 6.66% in run 22) | top run 24, sign-off 4, `runs/top-route-17.rst` |
@@ -79,9 +80,10 @@ signed off.
 ## Status
 
 The RTL is complete at full size and frozen: an RTL change needs a reason
-from a report, a review or a failing test. Its last change, at commit
-214890d, mends three failing tests (a refresh burst that hung the block, a
-STATUS.busy that read 0, RDOQ's setup cycle) and has not been laid out yet.
+from a report, a review or a failing test. Its last changes, at commits
+214890d and 204daaa, mend three failing tests (a refresh burst that hung the
+block, a STATUS.busy that read 0, 65 cycles an 8x8 at MULTIPLIERS = 6) and
+have not been laid out yet.
 It matches the bit-exact reference model in all twelve testbench runs, and
 the sustained 8x8 workload reaches the locked goal of 96 cycles a candidate.
 The layout below is of the RTL of commit 0cec87a.
@@ -144,14 +146,8 @@ reports are rows of `signoff/pending` or `tb/pending`:
   (`runs/top-route-17.rst`). Hold misses by 20.5 ps at SS in the top's own
   residual paths, where flat timing's mean clock arrival, taken over the
   lanes' registers as well, lies earlier than sign-off's.
-- The RTL of commit 214890d has not been laid out. Both levels need a new
-  run from synthesis and the whole sign-off again.
-- At MULTIPLIERS = 6 a lane takes 65.51 cycles an 8x8 candidate in
-  sustained TUs of sixteen and 64.69 in TUs of four, against 64
-  (`make bench-multipliers`, rows in `tb/pending`). RDOQ takes every block
-  when it is offered. The forward engine's MACs wait for room in its
-  result queues, whose write-back waits while a candidate's beats are
-  written, since a beat takes the write port of both ft0 and ft1.
+- The RTL of commits 214890d and 204daaa has not been laid out. Both
+  levels need a new run from synthesis and the whole sign-off again.
 - TUs of fewer than four 8x8 candidates take more than 96 cycles a
   candidate a lane at MULTIPLIERS = 4, since eight open TUs do not cover a
   TU's time in the block: 210.6, 139.4 and 102.5 cycles for TUs of one,
@@ -194,7 +190,7 @@ make ci
 ```
 
 This runs the reference model's tests, the testbench at MULTIPLIERS = 6
-(`make bench-multipliers`, whose misses are rows of `tb/pending`),
+(`make bench-multipliers`; a run that misses would be a row of `tb/pending`),
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane's flow through
 global placement with `scripts/check_floorplan.py` and the constraint check,
 the top's synthesis, the four-state and cost-path checks, and `signoff run
