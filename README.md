@@ -70,8 +70,8 @@ signed off.
 | SLVT share | at most 35% of cells | lane 16.1% routed (run 11); top 13.7% final (run 24) | lane run 11, top run 24 |
 | scan | every register a scan flop, every chain shifts | all 18 top chains shift through the final netlists, the 16 that pass through the lanes included (143 to 3,886 flops a chain, 3,950 cycles each, no mismatch) | `make check-scan-top` (`scripts/scan_shift.py`), lane run 11 and top run 24 |
 | four-state reset | no control output unknown after reset | none (Icarus, 1,484 cycles) | `scripts/xcheck.py` |
-| coverage | 90% of lines and branches | COVERAGE_FIGURE | `signoff run --only lock,design,bench,coverage,mutants`, 204daaa |
-| mutants | 26 of 30, 14 of 20 in control | MUTANTS_FIGURE | `signoff run --only lock,design,bench,coverage,mutants`, 204daaa |
+| coverage | 90% of lines and branches | top 99.90% of lines and 99.28% of branches, lane 99.85% and 98.97% | `signoff run --only lock,design,bench,coverage,mutants`, 204daaa |
+| mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20 in control; lane 28 of 30 and 18 of 20, with four survivors (open) | `signoff run --only lock,design,bench,coverage,mutants`, 204daaa |
 | chroma ECO | a late ECO, laid out and signed off | not done | |
 | lane power and IR drop (sign-off) | IR drop at most 1% | 94.83 mW at TT on the workload; drop 0.56% on VDD and 0.58% on VSS | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
 | top power and IR drop (sign-off) | IR drop at most 2% | 400.1 mW at TT on the workload; drop 1.41% on VDD and 1.45% on VSS at the bump points of `signoff/rdo_top.bumps.toml` (6.48% and 6.66% in run 22) | top run 24, sign-off 4, `runs/top-route-17.rst` |
@@ -157,6 +157,15 @@ reports are rows of `signoff/pending` or `tb/pending`:
 - One mutant at the top survives (`runs/coverage-1.rst`): a bit of the
   compare that prepares an event counter's carry into its upper half, which
   needs 65,528 events on one counter.
+- Four mutants of the lane survive, the same as in `runs/mutants-1.rst`,
+  and have no better test yet: `stage_p[7] >= 11` read as `>= 10` for the
+  alternate `sig` entry, `valid` of `rdo_quant_decide` and the gt1
+  prefetch's `stage_valid[1]` stuck at 1, and the level buffer's room count
+  (`count_next`) with its first-write term inverted. The first three look
+  equivalent by reasoning (position 10 of group (0, 0) has the pattern-3
+  context, and RDOQ issues no idle slot inside a block), which no proof has
+  shown; the fourth lowers the lane's bound of held candidates by one and
+  shows only where a lane holds 16 candidates.
 
 ## Layout of the repository
 
