@@ -34,8 +34,10 @@ Figures are from the runs named, on the commits given (a run's commit of
 flow of commit 1fbe37c. Top run 24 comes from the flow of commit 63bc7fb,
 on the views of lane run 11, with the lanes' GDS merged in; top run 22
 (flow of 2ce9b07) is kept where later runs were not measured. The figures
-of this README come from runs on commits up to 2ac9bdc; a CI dry run from
-a clean clone passed on 59425f4. The lane has been routed to GDS and run through the
+of this README come from runs on commits up to 586527c: the testbench,
+rate, coverage and mutant figures from 204daaa, the layout and sign-off
+figures from the commits named. A CI dry run from a clean clone with an
+empty HOME passed on 586527c (exit 0 in 3,563 s). The lane has been routed to GDS and run through the
 whole sign-off: sign-off 6 reads `SIGNOFF OPEN` with 28 checks passed and
 size alone open (`runs/lane-route-11.rst`). The top has been routed to GDS
 with the lane's final views and run through the whole sign-off: sign-off 5
