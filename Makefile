@@ -308,12 +308,13 @@ test-model:
 # in tb/pending, when there is one, is printed as open.
 .PHONY: bench-multipliers
 bench-multipliers:
-	$(PYTHON) scripts/bench_at.py --multipliers 6 --work build/bench-m6 $(if $(wildcard tb/pending),--pending tb/pending) \
+	$(PYTHON) scripts/bench_at.py --multipliers 6 --jobs 4 --work build/bench-m6 $(if $(wildcard tb/pending),--pending tb/pending) \
 	  "+test=sustained +seed=13" "+test=workload +seed=5" "+test=kept4x4 +seed=6" "+test=sizes +seed=1" \
 	  "+test=groups +seed=3"
 
-# CI runs these side by side (make -j 3): two sign-off runs of 3 cores and
-# the flow's 8.
+# CI runs these side by side: two sign-off runs of 3 cores, the flow's 8 and
+# the bench at MULTIPLIERS = 6, whose build is one compile for most of its
+# time.
 signoff-function: signoff-lane-function signoff-top-function
 
 signoff-lane-function:
@@ -322,16 +323,17 @@ signoff-lane-function:
 signoff-top-function:
 	signoff run signoff/rdo_top.toml -j 3 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/rdo_top
 
-ci: test-model bench-multipliers
+ci: test-model
 	mkdir -p $(SIGNOFF_CI)
+	$(MAKE) bench-multipliers > $(SIGNOFF_CI)/bench-multipliers.log 2>&1 & bench=$$!; \
 	$(MAKE) signoff-lane-function > $(SIGNOFF_CI)/lane-function.log 2>&1 & lane=$$!; \
 	$(MAKE) signoff-top-function > $(SIGNOFF_CI)/top-function.log 2>&1 & top=$$!; \
 	$(MAKE) ci-flow > $(SIGNOFF_CI)/flow.log 2>&1 & flow=$$!; \
 	status=0; \
-	for job in lane:$$lane top:$$top flow:$$flow; do \
+	for job in bench:$$bench lane:$$lane top:$$top flow:$$flow; do \
 	  wait $${job#*:} || { echo "$${job%%:*} failed"; status=1; }; \
 	done; \
-	tail -n 25 $(SIGNOFF_CI)/lane-function.log $(SIGNOFF_CI)/top-function.log $(SIGNOFF_CI)/flow.log; \
+	tail -n 25 $(SIGNOFF_CI)/bench-multipliers.log $(SIGNOFF_CI)/lane-function.log $(SIGNOFF_CI)/top-function.log $(SIGNOFF_CI)/flow.log; \
 	exit $$status
 
 clean:

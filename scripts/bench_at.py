@@ -15,6 +15,7 @@ import argparse
 import json
 import os
 import shlex
+import signal
 import subprocess
 import sys
 
@@ -25,7 +26,10 @@ def main():
     parser.add_argument("--design", default="designs/rdo_top.json")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--timeout", type=int, default=600, help="seconds a run may take")
+    # The C++ of the testbench is one file that takes about 8 minutes to
+    # compile on its own at -Os, and more beside other jobs.
+    parser.add_argument("--build-timeout", type=int, default=3600, help="seconds the build may take")
     parser.add_argument("--pending", help="file of open rows, one 'KEY reason' a line")
     parser.add_argument("runs", nargs="+", help="plusargs of one run each")
     args = parser.parse_args()
@@ -53,14 +57,22 @@ def main():
              f"+define+RDO_MULTIPLIERS={args.multipliers}"]
     build += [f"-I{path}" for path in includes] + files
     print("build:", " ".join(shlex.quote(word) for word in build), flush=True)
+    # In a session of its own, so that a time-out also ends the compilers
+    # that Verilator's make started.
     try:
-        result = subprocess.run(build, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=args.timeout)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        sys.exit(f"FAIL: Verilator did not build the bench: {error}")
-    if result.returncode != 0:
-        print(result.stdout[-4000:])
-        sys.exit(f"FAIL: Verilator exited with {result.returncode}")
+        process = subprocess.Popen(build, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                   start_new_session=True)
+    except OSError as error:
+        sys.exit(f"FAIL: Verilator did not start: {error}")
+    try:
+        output, _ = process.communicate(timeout=args.build_timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
+        sys.exit(f"FAIL: Verilator did not build the bench in {args.build_timeout} s")
+    if process.returncode != 0:
+        print(output[-4000:])
+        sys.exit(f"FAIL: Verilator exited with {process.returncode}")
 
     binary = os.path.join(args.work, "V" + bench["top"])
     failed = 0

@@ -200,8 +200,11 @@ CI runs `bash .ci/run`, which installs pytest and runs:
 make ci
 ```
 
-This runs the reference model's tests, the testbench at MULTIPLIERS = 6
-(`make bench-multipliers`; a run that misses would be a row of `tb/pending`),
+This runs the reference model's tests, then side by side: the testbench at
+MULTIPLIERS = 6 (`make bench-multipliers`; a run that misses would be a row
+of `tb/pending`; its Verilator build took 8 min 18 s at `--jobs 8` on an idle
+machine, almost all of it one compile of the testbench's C++, so the build
+may take up to an hour and each run ten minutes),
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane's flow through
 global placement with `scripts/check_floorplan.py` and the constraint check,
 the top's synthesis, the four-state and cost-path checks, and `signoff run
