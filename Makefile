@@ -312,6 +312,13 @@ bench-multipliers:
 	  "+test=sustained +seed=13" "+test=workload +seed=5" "+test=kept4x4 +seed=6" "+test=sizes +seed=1" \
 	  "+test=groups +seed=3"
 
+# Proofs that two surviving lane mutants change no level or rate: valid of
+# rdo_quant_decide stuck at 1, and the gt1 prefetch without stage_valid[1].
+.PHONY: formal-mutants
+FORMAL_WORK ?= build/formal
+formal-mutants:
+	$(PYTHON) tests/formal/decide_mutant.py --work $(FORMAL_WORK) decide-valid prefetch-valid
+
 # CI runs these side by side: two sign-off runs of 3 cores, the flow's 8 and
 # the bench at MULTIPLIERS = 6, whose build is one compile for most of its
 # time.
