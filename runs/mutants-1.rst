@@ -112,3 +112,7 @@ them. The four top survivors have no better test yet and were not traced: the TU
 counter's low half at 65,534, a bit of dispatch's round-robin pointer, the
 winner buffer's skid reset, and bit 0 (1/256 bit) of the significance rate
 entry on RDOQ's ordinary path.
+
+The same four lane mutants survive on commit 204daaa. Survivors 94 and 106
+have since been proved to change no level or rate, and 9 and 28 stay out of
+the top's reach (``mutants-2.rst``).

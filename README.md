@@ -73,7 +73,7 @@ signed off.
 | scan | every register a scan flop, every chain shifts | all 18 top chains shift through the final netlists, the 16 that pass through the lanes included (143 to 3,886 flops a chain, 3,950 cycles each, no mismatch) | `make check-scan-top` (`scripts/scan_shift.py`), lane run 11 and top run 24 |
 | four-state reset | no control output unknown after reset | none (Icarus, 1,484 cycles) | `scripts/xcheck.py` |
 | coverage | 90% of lines and branches | top 99.90% of lines and 99.28% of branches, lane 99.85% and 98.97% | `signoff run --only lock,design,bench,coverage,mutants`, 204daaa |
-| mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20 in control; lane 28 of 30 and 18 of 20, with four survivors (open) | `signoff run --only lock,design,bench,coverage,mutants`, 204daaa |
+| mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20 in control; lane 28 of 30 and 18 of 20, with four survivors, two of them proved to change no level or rate (`make formal-mutants`, `runs/mutants-2.rst`) | `signoff run --only lock,design,bench,coverage,mutants`, 204daaa |
 | chroma ECO | a late ECO, laid out and signed off | not done | |
 | lane power and IR drop (sign-off) | IR drop at most 1% | 94.83 mW at TT on the workload; drop 0.56% on VDD and 0.58% on VSS | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
 | top power and IR drop (sign-off) | IR drop at most 2% | 400.1 mW at TT on the workload; drop 1.41% on VDD and 1.45% on VSS at the bump points of `signoff/rdo_top.bumps.toml` (6.48% and 6.66% in run 22) | top run 24, sign-off 4, `runs/top-route-17.rst` |
@@ -159,15 +159,18 @@ reports are rows of `signoff/pending` or `tb/pending`:
 - One mutant at the top survives (`runs/coverage-1.rst`): a bit of the
   compare that prepares an event counter's carry into its upper half, which
   needs 65,528 events on one counter.
-- Four mutants of the lane survive, the same as in `runs/mutants-1.rst`,
-  and have no better test yet: `stage_p[7] >= 11` read as `>= 10` for the
-  alternate `sig` entry, `valid` of `rdo_quant_decide` and the gt1
-  prefetch's `stage_valid[1]` stuck at 1, and the level buffer's room count
-  (`count_next`) with its first-write term inverted. The first three look
-  equivalent by reasoning (position 10 of group (0, 0) has the pattern-3
-  context, and RDOQ issues no idle slot inside a block), which no proof has
-  shown; the fourth lowers the lane's bound of held candidates by one and
-  shows only where a lane holds 16 candidates.
+- Four mutants of the lane survive the sign-off draw (`runs/mutants-2.rst`).
+  Two of them are proved to change no level or rate by
+  `make formal-mutants`: `valid` of `rdo_quant_decide` stuck at 1, and the
+  gt1 prefetch's `stage_valid[1]` stuck at 1. The other two change the lane only
+  in states that the top never produces, so the top-level testbench cannot
+  catch them and they stay open. `stage_p[7] >= 11` read as `>= 10` gives
+  position 10 of group (0, 0) the register copy of its own pattern-3 `sig`
+  entry, which differs from the macro only if the table is written during a
+  block. The level buffer's room count (`count_next`) with its first-write
+  term inverted matters only when a lane holds 15 or 16 candidates, and the
+  top's decision lets a lane hold about nine (nine at most in the twelve
+  runs). A testbench of the lane alone would reach both.
 
 ## Layout of the repository
 
@@ -182,13 +185,15 @@ reports are rows of `signoff/pending` or `tb/pending`:
 | `scripts/` | the project's own checks: floorplan, constraints, Vt share, scan shift, four-state reset, cost path, clock tree, flat timing, bump points |
 | `signoff/` | sign-off configuration with the specification's limits, and the pending list |
 | `designs/` | design descriptions read by `signoff` |
+| `tests/` | `cases/` the model's cases for the testbench; `formal/` the proofs of two lane mutants |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
 
 The project needs the tools installed on the ASAP7 machine image: Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator,
-Icarus Verilog, Python 3 with pytest, and the `signoff` command, which is the
+Icarus Verilog, SymbiYosys with Yices (`make formal-mutants`), Python 3
+with pytest, and the `signoff` command, which is the
 project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed
 off.
 
@@ -211,4 +216,5 @@ the top's synthesis, the four-state and cost-path checks, and `signoff run
 --early` at both levels. The later stages run with `make finish-lane`,
 `make views-lane` and `make finish-top`, and the project's own checks of the
 finished layout with `make check-own clock-tree-lane clock-tree-top
-flat-timing`.
+flat-timing`. The proofs of two lane mutants run outside CI with
+`make formal-mutants`, in about two minutes.
