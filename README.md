@@ -37,7 +37,7 @@ on the views of lane run 11, with the lanes' GDS merged in; top run 22
 of this README come from runs on commits up to 586527c: the testbench,
 rate, coverage and mutant figures from 204daaa, the layout and sign-off
 figures from the commits named. A CI dry run from a clean clone with an
-empty HOME passed on 586527c (exit 0 in 3,563 s). The lane has been routed to GDS and run through the
+empty HOME passed on e3040dd (exit 0 in 2,559 s). The lane has been routed to GDS and run through the
 whole sign-off: sign-off 6 reads `SIGNOFF OPEN` with 28 checks passed and
 size alone open (`runs/lane-route-11.rst`). The top has been routed to GDS
 with the lane's final views and run through the whole sign-off: sign-off 5
