@@ -23,11 +23,11 @@ the lane, but only in states that the top never produces, so no run of the
 top's testbench can catch them, and they stay open. No testbench run was
 changed and no ``signoff run`` was made for this record.
 
-Mutants 1 and 2 were also built by hand in a scratch copy of ``rtl/`` and
-run through the twelve runs of ``designs/rdo_top.json`` at MULTIPLIERS = 4,
-with ``scripts/bench_at.py --multipliers 4 --design SCRATCH.json``. Every
-run passed for both, as the sign-off draw found. The same builds of mutants
-3 and 4 have not been run yet.
+Each mutant was also built by hand in a scratch copy of ``rtl/`` and run
+through the twelve runs of ``designs/rdo_top.json`` at MULTIPLIERS = 4 with
+Verilator (``scripts/bench_at.py --multipliers 4 --design SCRATCH.json``).
+Every run ended in ``BENCH PASS`` for each of the four, as the sign-off
+draw found.
 
 Proof of mutants 3 and 4
 ------------------------
@@ -66,7 +66,8 @@ the induction takes 20 cycles (SymbiYosys, ``smtbmc yices``):
    DONE (PASS, rc=0)
    PASS: prefetch-valid: prefetch_valid (1'b1 && stage_p[1][3]) changes no output of the decision at a valid slot
 
-The two proofs took 40 s and 68 s. The script fails on an undecided proof.
+``make formal-mutants`` took 76 s, of which the two proofs took 28 s and 47 s.
+The script fails on an undecided proof.
 It was seen to fail on two neighbours that are not equivalent: ``valid``
 stuck at 0, and the prefetch with ``stage_p[1][3]`` stuck at 1, which
 overwrites entries 0 to 7 from positions 7 to 0. Both fail in the base case

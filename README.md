@@ -217,4 +217,4 @@ the top's synthesis, the four-state and cost-path checks, and `signoff run
 `make views-lane` and `make finish-top`, and the project's own checks of the
 finished layout with `make check-own clock-tree-lane clock-tree-top
 flat-timing`. The proofs of two lane mutants run outside CI with
-`make formal-mutants`, in about two minutes.
+`make formal-mutants`, in under two minutes.
