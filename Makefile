@@ -330,7 +330,7 @@ signoff-lane-function:
 signoff-top-function:
 	signoff run signoff/rdo_top.toml -j 3 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/rdo_top
 
-ci: test-model
+ci: test-model formal-mutants
 	mkdir -p $(SIGNOFF_CI)
 	$(MAKE) bench-multipliers > $(SIGNOFF_CI)/bench-multipliers.log 2>&1 & bench=$$!; \
 	$(MAKE) signoff-lane-function > $(SIGNOFF_CI)/lane-function.log 2>&1 & lane=$$!; \

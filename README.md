@@ -205,7 +205,8 @@ CI runs `bash .ci/run`, which installs pytest and runs:
 make ci
 ```
 
-This runs the reference model's tests, then side by side: the testbench at
+This runs the reference model's tests and the proofs of two lane mutants
+(`make formal-mutants`), then side by side: the testbench at
 MULTIPLIERS = 6 (`make bench-multipliers`; a run that misses would be a row
 of `tb/pending`; its Verilator build took 8 min 18 s at `--jobs 8` on an idle
 machine, almost all of it one compile of the testbench's C++, so the build
