@@ -620,6 +620,23 @@ def case_axireset():
     return case
 
 
+# Lane alone
+
+def case_lane(name, description, seed, sizes):
+    """One candidate a TU, so that each line of the expected file is that candidate's own cost and levels.
+    The lane's testbench sends the TUs in file order and gives each its own candidate index."""
+    rng = random.Random(seed)
+    case = Case(name, description, plausible_tables(seed))
+    for index, size in enumerate(sizes):
+        chroma = int(index % 3 == 2)
+        intra = rng.randint(0, 1)
+        lam = lambda_for_qp(rng.choice((26, 30, 34)))
+        weight = rng.choice((WEIGHT, WEIGHT, 2048))
+        rdoq_en = int(index % 7 != 5)
+        case.add_tu([(textured_residual(rng, size), rng.randint(16, 42))], chroma, intra, lam, weight, rdoq_en)
+    return case
+
+
 CASES = {
     "sizes": case_sizes,
     "single": case_single,
@@ -638,6 +655,10 @@ CASES = {
     "cfg": case_cfg,
     "junk": case_junk,
     "axireset": case_axireset,
+    "lanecount": lambda: case_lane("lanecount", "4x4 and 8x8 candidates for the lane's testbench", 118,
+                                   [(4, 8)[index % 2] for index in range(29)]),
+    "lanewords": lambda: case_lane("lanewords", "4x4 to 32x32 candidates for the lane's testbench", 119,
+                                   [16] * 6 + [8] * 8 + [4, 16, 8, 4, 4] + [8] * 2 + [16] * 5 + [32]),
 }
 
 

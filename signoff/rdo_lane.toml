@@ -15,6 +15,15 @@ sdc = ["constraints/rdo_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/rdo_lane.shift.sdc"]
 
+# The lane alone, in states that the top never reaches: sixteen candidates
+# held with no keep or drop, and the ring's 512 words filled. The RTL comes
+# from designs/rdo_lane.json, and the macros need their models as there.
+[[extra_bench]]
+top = "rdo_lane_tb"
+files = ["models/fakeregfile_128x64.v", "models/fakeram_256x64.v", "models/fakeram7_64x28.v",
+  "tb/rdo_lane_tb.sv"]
+plusargs = ["+test=count +seed=1", "+test=words +seed=2"]
+
 # Port budgets, derived from the top's floorplan in the lane SDCs: each lane
 # port meets a top register one clk cycle away across at most 250 um.
 
