@@ -640,10 +640,12 @@ overflowing. A level request with no cost outstanding is ignored and pulses
 ``stat_error``.
 
 ``stat_rdoq_idle`` is high when the lane holds no candidate in intake, the
-forward transform or RDOQ. ``stat_idle`` is high when the lane holds nothing
-at all, including levels waiting for a request. ``stat_error`` pulses for a
-candidate beat with no room, a ``cand_last`` at the wrong beat, or a level
-request with no cost outstanding.
+forward transform or RDOQ. Writes on ``rtw_`` must come only while
+``stat_rdoq_idle`` is high, because RDOQ reads both tables in every cycle of a
+block, and the rate-table loader ensures this. ``stat_idle`` is high when the
+lane holds nothing at all, including levels waiting for a request.
+``stat_error`` pulses for a candidate beat with no room, a ``cand_last`` at the
+wrong beat, or a level request with no cost outstanding.
 
 Top internals
 -------------

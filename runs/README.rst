@@ -63,7 +63,7 @@ top-route-17      ECO, GDS (24)          63bc7fb  +14.0       0.0       +6.9    
 top-route-17      top sign-off 4         63bc7fb  +14.0       0         +6.9    n/a       0      FAIL on stale drc and slack rows; IR 1.41/1.45%
 top-route-17      top sign-off 5         2ac9bdc    +14.0       0         +6.9    n/a       0      OPEN: 26 pass; slew, port skew, levels open
 bench-rates       testbench, M = 6       204daaa  n/a         n/a       n/a     n/a       n/a    8x8 64.01 (TUs of 16), 64.06 (of 4); 65.51 on 214890d
-mutants-2         proofs, mutant runs    204daaa  n/a         n/a       n/a     n/a       n/a    lane survivors: 2 proved, 2 out of reach
+mutants-2         proofs, mutant runs    204daaa  n/a         n/a       n/a     n/a       n/a    lane survivors: 2 proved, 1 caught by the lane bench by hand, 1 open
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 
 n/a: not applicable to the stage; n/r: not run yet; warned: the incremental

@@ -73,7 +73,7 @@ signed off.
 | scan | every register a scan flop, every chain shifts | all 18 top chains shift through the final netlists, the 16 that pass through the lanes included (143 to 3,886 flops a chain, 3,950 cycles each, no mismatch) | `make check-scan-top` (`scripts/scan_shift.py`), lane run 11 and top run 24 |
 | four-state reset | no control output unknown after reset | none (Icarus, 1,484 cycles) | `scripts/xcheck.py` |
 | coverage | 90% of lines and branches | top 99.90% of lines and 99.28% of branches, lane 99.85% and 98.97% | `signoff run --only lock,design,bench,coverage,mutants`, 204daaa |
-| mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20 in control; lane 28 of 30 and 18 of 20, with four survivors, two of them proved to change no level or rate (`make formal-mutants`, `runs/mutants-2.rst`) | `signoff run --only lock,design,bench,coverage,mutants`, 204daaa |
+| mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20 in control; lane 28 of 30 and 18 of 20, with four survivors: two proved to change no level or rate (`make formal-mutants`), and one caught since then by the lane's own testbench in a Verilator build by hand, not yet in a sign-off run (`runs/mutants-2.rst`) | `signoff run --only lock,design,bench,coverage,mutants`, 204daaa |
 | chroma ECO | a late ECO, laid out and signed off | not done | |
 | lane power and IR drop (sign-off) | IR drop at most 1% | 94.83 mW at TT on the workload; drop 0.56% on VDD and 0.58% on VSS | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
 | top power and IR drop (sign-off) | IR drop at most 2% | 400.1 mW at TT on the workload; drop 1.41% on VDD and 1.45% on VSS at the bump points of `signoff/rdo_top.bumps.toml` (6.48% and 6.66% in run 22) | top run 24, sign-off 4, `runs/top-route-17.rst` |
@@ -162,15 +162,21 @@ reports are rows of `signoff/pending` or `tb/pending`:
 - Four mutants of the lane survive the sign-off draw (`runs/mutants-2.rst`).
   Two of them are proved to change no level or rate by
   `make formal-mutants`: `valid` of `rdo_quant_decide` stuck at 1, and the
-  gt1 prefetch's `stage_valid[1]` stuck at 1. The other two change the lane only
-  in states that the top never produces, so the top-level testbench cannot
-  catch them and they stay open. `stage_p[7] >= 11` read as `>= 10` gives
-  position 10 of group (0, 0) the register copy of its own pattern-3 `sig`
-  entry, which differs from the macro only if the table is written during a
-  block. The level buffer's room count (`count_next`) with its first-write
-  term inverted matters only when a lane holds 15 or 16 candidates, and the
-  top's decision lets a lane hold about nine (nine at most in the twelve
-  runs). A testbench of the lane alone would reach both.
+  gt1 prefetch's `stage_valid[1]` stuck at 1. The other two change the lane
+  only in states that the top never produces, so the top-level testbench
+  cannot catch them. The level buffer's room count (`count_next`) with its
+  first-write term inverted matters only when a lane holds 15 or 16
+  candidates, and the top's decision lets a lane hold about nine. The lane's
+  own testbench (`tb/rdo_lane_tb.sv`, an `[[extra_bench]]` of
+  `signoff/rdo_lane.toml`) holds 16 and fails on this mutant in both its
+  runs. That was seen in a Verilator build by hand on a copy of `rtl/`, and
+  the next `signoff run` of the lane has to confirm it. `stage_p[7] >= 11`
+  read as `>= 10` gives position 10 of group (0, 0) the register copy of its
+  own pattern-3 `sig` entry, which differs from the macro only if the table
+  is written during a block. The specification now rules that out at the
+  lane's ports (writes on `rtw_` only while `stat_rdoq_idle` is high, as the
+  rate-table loader ensures), so no testbench within the contract can catch
+  it and it stays open.
 
 ## Layout of the repository
 
@@ -179,7 +185,7 @@ reports are rows of `signoff/pending` or `tb/pending`:
 | `rtl/` | SystemVerilog RTL, one module per file; `rdo_pkg.sv` holds `MULTIPLIERS` |
 | `models/` | behavioural models of the three SRAM macros |
 | `model/` | bit-exact Python reference model and its tests; `gen_cases.py` writes `tests/cases/` |
-| `tb/` | self-checking top-level testbench; `tb/checks/` the benches of the scan and four-state checks; `tb/pending` the testbench runs that miss |
+| `tb/` | self-checking top-level testbench; `rdo_lane_tb.sv` the lane's own testbench; `tb/checks/` the benches of the scan and four-state checks; `tb/pending` the testbench runs that miss |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | ORFS configuration and Tcl scripts per level, and the shared Tcl library |
 | `scripts/` | the project's own checks: floorplan, constraints, Vt share, scan shift, four-state reset, cost path, clock tree, flat timing, bump points |
