@@ -26,8 +26,12 @@ STATUS.busy counts a first beat waiting inside the block, RDOQ prices blocks
 back to back with no setup cycle, and at MULTIPLIERS = 6 the forward engine
 holds eight result words a macro (its logic at 4 is unchanged). The
 testbench, coverage and mutant figures below are of that RTL. Both levels need a new layout run and the whole sign-off again for
-it, and neither has been made: every synthesis, layout, timing and sign-off
-figure below is of the RTL frozen at 0cec87a.
+it. Lane run 12 has laid the lane out on it through detailed routing, with
+no overflow and no routing violation and setup +5.0 ps and hold +10.0 ps
+on the global-route estimate (`runs/lane-route-12.rst`). Its ECO, GDS,
+views and sign-off, and the top's layout, have not run, so every other
+synthesis, layout, timing and sign-off figure below is of the RTL frozen
+at 0cec87a.
 
 Figures are from the runs named, on the commits given (a run's commit of
 "record" is the commit that adds its record). Lane run 11 comes from the
@@ -148,8 +152,12 @@ reports are rows of `signoff/pending` or `tb/pending`:
   (`runs/top-route-17.rst`). Hold misses by 20.5 ps at SS in the top's own
   residual paths, where flat timing's mean clock arrival, taken over the
   lanes' registers as well, lies earlier than sign-off's.
-- The RTL of commits 214890d and 204daaa has not been laid out. Both
-  levels need a new run from synthesis and the whole sign-off again.
+- The RTL of commits 214890d and 204daaa is laid out only in lane run 12,
+  through detailed routing. The lane's ECO, GDS, views and sign-off, the
+  top's layout on those views and the top's sign-off are still to run. The
+  route fix of run 12 left two clock leaves with one far sink each, and the
+  worst clock pin slew read 161.2 ps with SS and FF loaded (59.1 ps in run
+  11), where the sign-off allows 60 ps at TT (`runs/lane-route-12.rst`).
 - TUs of fewer than four 8x8 candidates take more than 96 cycles a
   candidate a lane at MULTIPLIERS = 4, since eight open TUs do not cover a
   TU's time in the block: 210.6, 139.4 and 102.5 cycles for TUs of one,
