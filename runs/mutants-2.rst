@@ -213,3 +213,24 @@ this as the lane's rule: writes on ``rtw_`` come only while
 behaviour that no input within the contract reaches, so none was written.
 The sign-off's own proofs start from zeros with free inputs, so they cannot
 use the rule either, and the mutant stays a survivor.
+
+Sign-off draw with the lane's testbench
+---------------------------------------
+
+``signoff run signoff/rdo_lane.toml -j 3 --only
+lock,design,bench,coverage,mutants`` in the CI dry run of ba0cb5b (RTL of
+204daaa, both testbenches) passed with 29 of 30 mutants caught in all
+modules (2 others proved equivalent by the tool, 1 set aside) and 18 of 20
+in control logic. The level buffer's ``count_next`` mutant is caught. The
+survivors are mutant 1 (open) and mutants 3 and 4 (proved above):
+
+.. code-block:: text
+
+   all pass 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+   note all: 93.3% by the design's own bench alone, which is what binds at a release
+   control pass 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Coverage of the lane read 99.854% of lines and 99.138% of branches in the
+same run. An earlier run of the same check beside the lane's detailed
+router lost its survivors' proof step to memory (Yosys killed) and is not
+counted here.

@@ -41,7 +41,7 @@ on the views of lane run 11, with the lanes' GDS merged in; top run 22
 of this README come from runs on commits up to 586527c: the testbench,
 rate, coverage and mutant figures from 204daaa, the layout and sign-off
 figures from the commits named. A CI dry run from a clean clone with an
-empty HOME passed on e3040dd (exit 0 in 2,559 s). The lane has been routed to GDS and run through the
+empty HOME passed on ba0cb5b (exit 0 in 2,308 s). The lane has been routed to GDS and run through the
 whole sign-off: sign-off 6 reads `SIGNOFF OPEN` with 28 checks passed and
 size alone open (`runs/lane-route-11.rst`). The top has been routed to GDS
 with the lane's final views and run through the whole sign-off: sign-off 5
@@ -77,7 +77,7 @@ signed off.
 | scan | every register a scan flop, every chain shifts | all 18 top chains shift through the final netlists, the 16 that pass through the lanes included (143 to 3,886 flops a chain, 3,950 cycles each, no mismatch) | `make check-scan-top` (`scripts/scan_shift.py`), lane run 11 and top run 24 |
 | four-state reset | no control output unknown after reset | none (Icarus, 1,484 cycles) | `scripts/xcheck.py` |
 | coverage | 90% of lines and branches | top 99.90% of lines and 99.28% of branches, lane 99.85% and 98.97% | `signoff run --only lock,design,bench,coverage,mutants`, 204daaa |
-| mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20 in control; lane 28 of 30 and 18 of 20, with four survivors: two proved to change no level or rate (`make formal-mutants`), and one caught since then by the lane's own testbench in a Verilator build by hand, not yet in a sign-off run (`runs/mutants-2.rst`) | `signoff run --only lock,design,bench,coverage,mutants`, 204daaa |
+| mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20 in control; lane 29 of 30 and 18 of 20 with the lane's own testbench as an extra bench (28 of 30, 93.3%, by the top's testbench alone), three survivors: two proved to change no level or rate (`make formal-mutants`), one open (`runs/mutants-2.rst`) | `signoff run --only lock,design,bench,coverage,mutants` in the CI dry run of ba0cb5b (RTL of 204daaa) |
 | chroma ECO | a late ECO, laid out and signed off | not done | |
 | lane power and IR drop (sign-off) | IR drop at most 1% | 94.83 mW at TT on the workload; drop 0.56% on VDD and 0.58% on VSS | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
 | top power and IR drop (sign-off) | IR drop at most 2% | 400.1 mW at TT on the workload; drop 1.41% on VDD and 1.45% on VSS at the bump points of `signoff/rdo_top.bumps.toml` (6.48% and 6.66% in run 22) | top run 24, sign-off 4, `runs/top-route-17.rst` |
@@ -167,7 +167,7 @@ reports are rows of `signoff/pending` or `tb/pending`:
 - One mutant at the top survives (`runs/coverage-1.rst`): a bit of the
   compare that prepares an event counter's carry into its upper half, which
   needs 65,528 events on one counter.
-- Four mutants of the lane survive the sign-off draw (`runs/mutants-2.rst`).
+- Four mutants of the lane survived the sign-off draw on 204daaa, and three survive it with the lane's own testbench (`runs/mutants-2.rst`).
   Two of them are proved to change no level or rate by
   `make formal-mutants`: `valid` of `rdo_quant_decide` stuck at 1, and the
   gt1 prefetch's `stage_valid[1]` stuck at 1. The other two change the lane
@@ -177,8 +177,8 @@ reports are rows of `signoff/pending` or `tb/pending`:
   candidates, and the top's decision lets a lane hold about nine. The lane's
   own testbench (`tb/rdo_lane_tb.sv`, an `[[extra_bench]]` of
   `signoff/rdo_lane.toml`) holds 16 and fails on this mutant in both its
-  runs. That was seen in a Verilator build by hand on a copy of `rtl/`, and
-  the next `signoff run` of the lane has to confirm it. `stage_p[7] >= 11`
+  runs, and the sign-off draw of the CI dry run of ba0cb5b counts it as
+  caught. `stage_p[7] >= 11`
   read as `>= 10` gives position 10 of group (0, 0) the register copy of its
   own pattern-3 `sig` entry, which differs from the macro only if the table
   is written during a block. The specification now rules that out at the
