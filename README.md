@@ -38,9 +38,11 @@ Figures are from the runs named, on the commits given (a run's commit of
 flow of commit 1fbe37c. Top run 24 comes from the flow of commit 63bc7fb,
 on the views of lane run 11, with the lanes' GDS merged in; top run 22
 (flow of 2ce9b07) is kept where later runs were not measured. The figures
-of this README come from runs on commits up to 586527c: the testbench,
-rate, coverage and mutant figures from 204daaa, the layout and sign-off
-figures from the commits named. A CI dry run from a clean clone with an
+of this README come from runs on commits up to ba0cb5b: the testbench,
+rate and top coverage and mutant figures from 204daaa, the lane's coverage
+and mutant figures from the CI dry run of ba0cb5b (same RTL, with the
+lane's own testbench), lane run 12 from e3040dd, and the other layout and
+sign-off figures from the commits named. A CI dry run from a clean clone with an
 empty HOME passed on ba0cb5b (exit 0 in 2,308 s). The lane has been routed to GDS and run through the
 whole sign-off: sign-off 6 reads `SIGNOFF OPEN` with 28 checks passed and
 size alone open (`runs/lane-route-11.rst`). The top has been routed to GDS
