@@ -48,6 +48,7 @@ lane-route-11     detailed route, GDS    1fbe37c  +5.3        0.0       +1.2    
 lane-route-11     sign-off 6             8eaabd1  +5.3        0         +1.2    n/a       0      OPEN: 28 pass; size open (118,965 cells)
 lane-route-12     global route           e3040dd  +3.9        0.0       +6.3    0         n/r    RTL of 204daaa, 127,827 cells placed; M4 0.15
 lane-route-12     route fix, det. route  e3040dd  +5.0        0.0       +10.0   0         0      0 violations, 3 h 42 min, 44.6 GB; clock pin 161.2 ps
+lane-route-12     ECO round (flavors)    e3040dd  -20.9       -0.17     +0.1    n/a       0      extracted; 10 clock pins over 60 ps, worst 167.3 ps
 top-route-15      global route (20)      3e76ae6  n/a         n/a       n/a     14 edges  n/r    views of lane run 11; GRT-0116 at the lane 1 / notch corner
 top-route-15      global route (21)      record   n/a         n/a       n/a     26 edges  n/r    rate-table pins on the vertical inner edge; stopped
 top-route-15      global route (22)      record   +6.2        0.0       -6.2    0         n/r    M2 to M5 at 85% of their tracks

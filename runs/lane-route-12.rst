@@ -110,10 +110,42 @@ violation after 17 iterations, in 3 h 41 min 59 s at a peak of 44.6 GB:
 
 Run 11 took 3 h 13 min over 12 iterations for 966,019 um.
 
+ECO stage
+---------
+
+The ECO stage (``make RUN=base NUM_CORES=10 eco-lane``, one round of
+threshold-flavor swaps, no new routing) read the routed lane with extracted
+parasitics (``build/flow-lane/base/logs/5_4_eco.log``):
+
+.. code-block:: text
+
+   eco: routed database, before the ECO
+   worst slack max -59.9
+   worst slack min 0.1
+   tns max -4360.5
+   [INFO FLW-0970] eco: 10 clock pins over 60 ps, worst 167.3 ps at u_inv/u_core/g_inverse_results.placing_value[317]$_DFFE_PP_/CLK
+   eco: after ECO round 1
+   worst slack max -20.9
+   worst slack min 0.1
+   tns max -167.8
+   [INFO FLW-0957] eco: 263 flavor swaps applied to the routed database
+
+=====================================  ===============  ===============
+figure, extracted (ECO report)         run 11           run 12
+=====================================  ===============  ===============
+setup before / after the ECO (ps)      -17.2 / +5.3     -59.9 / -20.9
+hold (ps)                              +1.2             +0.1
+clock pins over 60 ps, SS or FF        2 (62.6 ps)      10 (167.3 ps)
+=====================================  ===============  ===============
+
+The lane misses setup by 20.9 ps after the flavor round, and ten clock pins
+are over 60 ps, so the swaps alone do not close run 12. The next step is a
+round with buffers and routing (``ECO_REPAIR_ROUTED = 1``, which splits
+clock leaves over ``ECO_CLOCK_SLEW`` and repairs setup), or a route fix that
+also buffers a leaf's single far sink, followed by a new detailed route.
+
 Not run yet
 -----------
 
-The ECO stage, finishing to GDS, the lane's views and its sign-off have not
-run on this database (``build/flow-lane/base/results/5_route.odb``), so no
-extracted timing, slew or clock slew figure exists for run 12. The top has
-not been laid out on the RTL of 214890d.
+Finishing to GDS, the lane's views and its sign-off have not run on this
+database, and the top has not been laid out on the RTL of 214890d.

@@ -28,8 +28,10 @@ holds eight result words a macro (its logic at 4 is unchanged). The
 testbench, coverage and mutant figures below are of that RTL. Both levels need a new layout run and the whole sign-off again for
 it. Lane run 12 has laid the lane out on it through detailed routing, with
 no overflow and no routing violation and setup +5.0 ps and hold +10.0 ps
-on the global-route estimate (`runs/lane-route-12.rst`). Its ECO, GDS,
-views and sign-off, and the top's layout, have not run, so every other
+on the global-route estimate (`runs/lane-route-12.rst`). With extracted
+parasitics it misses setup by 20.9 ps after one round of flavor swaps, and
+ten clock pins are over 60 ps (worst 167.3 ps, SS or FF). Its GDS, views
+and sign-off, and the top's layout, have not run, so every other
 synthesis, layout, timing and sign-off figure below is of the RTL frozen
 at 0cec87a.
 
@@ -159,7 +161,9 @@ reports are rows of `signoff/pending` or `tb/pending`:
   top's layout on those views and the top's sign-off are still to run. The
   route fix of run 12 left two clock leaves with one far sink each, and the
   worst clock pin slew read 161.2 ps with SS and FF loaded (59.1 ps in run
-  11), where the sign-off allows 60 ps at TT (`runs/lane-route-12.rst`).
+  11), where the sign-off allows 60 ps at TT. Extracted, after the ECO
+  stage's flavor round, setup is -20.9 ps and ten clock pins are over 60
+  ps, worst 167.3 ps (`runs/lane-route-12.rst`).
 - TUs of fewer than four 8x8 candidates take more than 96 cycles a
   candidate a lane at MULTIPLIERS = 4, since eight open TUs do not cover a
   TU's time in the block: 210.6, 139.4 and 102.5 cycles for TUs of one,
