@@ -61,16 +61,18 @@ first beat until its last level word has left on ``lvl_``. The winner levels of
 the open TUs share 512 words (N*N/4 words a TU, so one 32x32 TU takes half),
 allocated in TU order. The first beat of a TU that finds no free slot or too
 few free words waits with ``res_ready`` low. The exception is the beat after
-one that breaks the framing (see below): the block takes it before it has
-read the faulty beat, so the first beat of the next TU can be taken with
-eight TUs open or too few words free. It then waits inside the block, with
-``res_ready`` low, until there is room, and its TU is priced with the tables
-in force when it is dispatched.
+one that breaks the framing or is discarded (see below): the block takes it
+before it has read that beat, so the first beat of the next TU can be taken
+with eight TUs open, too few words free, a refresh waiting or being written,
+or incomplete tables. It then waits inside the block, with ``res_ready``
+low, until its TU could start, and its TU is priced with the tables in force
+when it is dispatched.
 
-From the second edge after a refresh's header word, no TU starts until the
-refresh has been written (see below). ``res_ready`` is decided a cycle ahead,
-so a first beat can still be taken at the edge after the header word, and
-its TU is priced with either the old or the new tables.
+From the second edge after a refresh's header word, no TU starts, except
+such a first beat, until the refresh has been written (see below).
+``res_ready`` is decided a cycle ahead, so a first beat can still be taken at
+the edge after the header word, and its TU is priced with either the old or
+the new tables.
 
 With ``lvl_ready`` high, a lane prices an 8x8 candidate in 96 cycles at
 MULTIPLIERS = 4 when TUs have four candidates or more. Eight open TUs do not
@@ -121,8 +123,10 @@ discarded. A header word inside a burst sets ``ERRORS.rt_length`` and starts
 a new burst unless it has ``rt_last`` set, and a header word with
 ``rt_last`` set is a burst with no entries and sets ``ERRORS.rt_length``.
 The tables are then incomplete: a TU being sent is finished and priced, and
-no new TU starts until a complete burst has been written. A word with
-``rt_data[31]`` clear where a header is expected is discarded.
+no new TU starts, except the first beat after one that breaks the framing
+or is discarded (see the Residual link), until a complete burst has been
+written. A word with ``rt_data[31]`` clear where a header is expected is
+discarded.
 
 After a reset of the clk domain the loader discards words until one with
 ``rt_data[31]`` set, so the tail of a burst cut by the reset is never taken as
