@@ -92,11 +92,35 @@ lappend rest {*}[fp_pins_along [fp_ports_in_order {rt_valid rt_ready rt_last rt_
   M6 east $notch_x [expr { $region_ly + 1.0 }] [expr { $winners_ly - 2.0 }]]
 set ::fp_tracks $tracks
 
-# AXI4-Lite under the lane 0 / lane 1 channel
+# AXI4-Lite under the lane 0 / lane 1 channel. A pin under one of the M7
+# strap pairs of flow/rdo_top/pdn.tcl (0.544 um straps 0.128 um apart,
+# centred at 2.0 and 7.4 um plus multiples of 10.8 um, with M6 straps just
+# above the edge) has no way out: with the lane 0.88 um wider in lane run
+# 12, four pins came under one and global routing overflowed there. The
+# pins skip each pair with 0.3 um to spare.
 set axi [fp_ports_in_order {s_axi_aw s_axi_w s_axi_b s_axi_ar s_axi_r}]
 set channel_middle [expr { $lane_width + $channel_x / 2 }]
 set axi_start [expr { $channel_middle - [llength $axi] * 0.064 }]
-lappend rest {*}[fp_pins_along $axi M7 south $die_ly $axi_start $die_ux]
+set axi_zones {}
+for { set k 0 } { $k * 10.8 < $die_ux } { incr k } {
+  foreach offset {2.0 7.4} {
+    set centre [expr { $offset + $k * 10.8 }]
+    lappend axi_zones [list [expr { $centre - 0.272 - 0.3 }] [expr { $centre + 0.944 + 0.3 }]]
+  }
+}
+set axi_zones [lsort -real -index 0 $axi_zones]
+set axi_from $axi_start
+foreach zone $axi_zones {
+  lassign $zone zone_lo zone_hi
+  if { $zone_hi <= $axi_from || [llength $axi] == 0 } {
+    continue
+  }
+  if { $zone_lo > $axi_from } {
+    set axi [fp_pins_along $axi M7 south $die_ly $axi_from $zone_lo]
+  }
+  set axi_from $zone_hi
+}
+lappend rest {*}[fp_pins_along $axi M7 south $die_ly $axi_from $die_ux]
 
 # Scan ports on the north edge above T. Each port needs a buffer, and T
 # holds the only rows, so pins under a channel would be buffered round
