@@ -184,7 +184,13 @@ proc eco_round { round } {
   }
 
   repair_design -verbose
+  # The global routes here are read back from the routed database, and a
+  # setup move that joins two nets or swaps pins made the incremental router
+  # look for a route at a pin where it had none: the session stopped on
+  # GRT-0703 (top run 25, and a routed round of lane run 12). Buffers are
+  # therefore not removed and pins not swapped in an ECO round.
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -skip_buffer_removal -skip_pin_swap \
     -max_iterations $::env(ECO_ITERATIONS) -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -max_iterations $::env(ECO_ITERATIONS) -verbose
@@ -316,7 +322,9 @@ proc eco_repair_round {} {
   lassign [eco_snapshot] insts_before nets_before
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
   clock_split $::env(ECO_CLOCK_SLEW) eco
+  # as in eco_round: no buffer removal or pin swap (GRT-0703)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -skip_buffer_removal -skip_pin_swap \
     -max_iterations $::env(ECO_ITERATIONS) -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -max_iterations $::env(ECO_ITERATIONS) -verbose
