@@ -183,6 +183,15 @@ proc eco_round { round } {
     utl::info FLW 953 "eco: [llength $kept] nets over blocks or from ports kept as routed"
   }
 
+  # A second round stopped on EST-0104 (inconsistent parasitics state) in
+  # repair_design when no crossing driver was resized, so that the extracted
+  # values were not read again after the fillers went (top run 25); the first
+  # round, whose resizes read them again, passed. Every round reads them again.
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::eco_spef
+  }
+
   repair_design -verbose
   # The global routes here are read back from the routed database, and a
   # setup move that joins two nets or swaps pins made the incremental router
