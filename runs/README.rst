@@ -64,8 +64,12 @@ top-route-17      global route (24)      7ecd7f4  -7.1        -0.02     -5.0    
 top-route-17      detailed route (24)    7ecd7f4  n/r         n/r       n/r     n/a       0      39 min, 23.4 GB at 12 threads
 top-route-17      ECO, GDS (24)          63bc7fb  +14.0       0.0       +6.9    n/a       0      one round; 41 crossing drivers resized
 top-route-17      top sign-off 4         63bc7fb  +14.0       0         +6.9    n/a       0      FAIL on stale drc and slack rows; IR 1.41/1.45%
-top-route-17      top sign-off 5         2ac9bdc    +14.0       0         +6.9    n/a       0      OPEN: 26 pass; slew, port skew, levels open
+top-route-17      top sign-off 5         2ac9bdc  +14.0       0         +6.9    n/a       0      OPEN: 26 pass; slew, port skew, levels open
 bench-rates       testbench, M = 6       204daaa  n/a         n/a       n/a     n/a       n/a    8x8 64.01 (TUs of 16), 64.06 (of 4); 65.51 on 214890d
+top-route-18      global route (25)      1135f90  n/a         n/a       n/a     28        n/r    RTL of 204daaa; 28 gcells over at the AXI pins, under an M7 strap
+top-route-18      global route (25)      68d5145  -11.3       -0.03     -2.5    0         n/r    AXI pins skip the M7 strap pairs
+top-route-18      detailed route (25)    68d5145  n/r         n/r       n/r     n/a       0      26 iterations, 64 min, 23.9 GB at 10 threads
+top-route-18      ECO round 1 (25)       519673c  -3.2        -0.003    +6.2    n/a       n/r    extracted; round 2 stopped on EST-0104; no GDS
 mutants-2         proofs, mutant runs    204daaa  n/a         n/a       n/a     n/a       n/a    lane survivors: 2 proved, 1 caught by the lane bench by hand, 1 open
 ================  =====================  =======  ==========  ========  ======  ========  =====  =======================================
 

@@ -144,8 +144,108 @@ round with buffers and routing (``ECO_REPAIR_ROUTED = 1``, which splits
 clock leaves over ``ECO_CLOCK_SLEW`` and repairs setup), or a route fix that
 also buffers a leaf's single far sink, followed by a new detailed route.
 
-Not run yet
------------
+A round with routing (trials, not kept)
+---------------------------------------
 
-Finishing to GDS, the lane's views and its sign-off have not run on this
-database, and the top has not been laid out on the RTL of 214890d.
+A round with routing (``ECO_REPAIR_ROUTED = 1``) was tried on the same
+routed database, with one addition to ``flow/lib/eco.tcl``: a clock sink
+still over ``ECO_CLOCK_SLEW`` after the leaf split gets a buffer of its
+driver's cell halfway to its driver, which the split refuses for a far side
+of one sink. The round with routing and that addition are not committed;
+the setup repair's two options of trial b are, for every ECO round, in
+519673c.
+
+.. code-block:: text
+
+   trial  outcome
+   a      repair_timing -setup stopped the session after about 267 moves:
+          [ERROR GRT-0703] No segment was found in the routing that
+          connects to the pin position (incremental global routes read
+          back from the routed database)
+   b      buffer removal and pin swaps left out of the setup repair; the
+          repair phase completed in 20 min:
+            2 leaves split (9 and 10 sinks), 2 far sinks buffered
+            (44.0 and 42.0 um from their drivers, BUFx12f)
+            setup -59.9 -> +5.1 ps (placement estimates for changed nets),
+            145 cells resized, 13 buffers; hold -27.3 -> +7.9 ps with 43
+            hold buffers
+            251 cells new or changed, 11,819 nets to route again (11,218
+            of them beside changed cells, ECO_NEIGHBOUR_UM = 1)
+          detailed routing, in a session of its own at 10 threads, read
+          all 1,463,716 guides, assigned tracks to every net and stopped
+          6 min into iteration 0 (33.3 GB):
+            [ERROR DRT-1231] Pin u_fwd/u_core/buffer\[3\]\[188\]$_DFFE_PP_/SE
+            does not have access point
+          no cell within 3 um of that flop was new, moved or resized, and
+          its scan-enable net (net19441) kept its wires
+
+Since the router works over the whole lane again (lane ECO 11's first
+iteration took 65 minutes), a round with routing costs about as much as a
+new detailed route. The lane's setup and clock slew are therefore left as
+the flavor round has them (below), and the layout goes on to GDS, views and
+sign-off on that database.
+
+Finishing and views
+-------------------
+
+``make RUN=base NUM_CORES=10 finish-lane views-lane`` on the database of
+the flavor round took 16 minutes: fill, GDS merge and the final report,
+then the LEF and one Liberty view a corner, each corner in a session of its
+own (``build/flow-lane/base/views-6_final``). The final lane
+(``reports/cells_final.txt``):
+
+.. code-block:: text
+
+   cells (no macros, taps, fill)      136495
+   flops                               15554
+   clock gates                           458
+   LVT 21.9%   RVT 61.9%   SLVT 16.2%
+   by unit: u_inv 51,318, u_fwd 47,964, u_quant 19,977, u_cost 7,691,
+            u_lvbuf 1,964, the lane's own 5,960
+
+The picture of the finished lane is ``doc/images/lane_routed.png``.
+
+Lane sign-off 7
+---------------
+
+``signoff run signoff/rdo_lane.toml -j 4 --record --out
+build/signoff/rdo_lane-7``. The first two runs were stopped by the
+machine's memory limit, which took the sign-off process (13.5 GB) while the
+top's detailed route and ECO ran beside it, after the sdc check and after
+coverage. A third run, beside the CI dry run of a6443d8, gave:
+
+.. code-block:: text
+
+   PASS lock, design, structure, placement, equiv, crossings, lvs, grid,
+        coverage, bench, electrical, parasitics, corners, power; macros,
+        exceptions, constrained and sdc in the first run
+   OPEN size: 119,340 cells without buffers and ties (at most 78,000)
+   FAIL slack: setup/func/SS -20.9 ps, u_inv/u_core/butterfly_level[1] to
+        u_inv/u_core/butterfly_in[138]; 12 of 32,218 endpoints miss, by
+        167.8 ps in all
+   FAIL clocks (first run): slew/func/TT and slew/shift/TT 160.52 ps at
+        u_inv/u_core/g_inverse_results.placing_value[317]/CLK, 1 of 15,554
+        pins over 60 ps
+   not ended when this record was written: ir, drc, routing, mutants,
+        gatesim, rtl, goals, levels, record (and, in this run, macros,
+        exceptions, constrained, clocks, sdc)
+
+Worst figures at each corner (first run, ``timing/MODE/CORNER``): setup
+-20.9 ps at SS, +133.3 ps at TT, +186.1 ps at FF; hold +19.9 ps at SS,
++10.8 ps at TT, +0.1 ps at FF; slew worst 311.2 ps of 320 ps at SS;
+capacitance worst 16.4 of 23.04 fF.
+
+The worst setup path runs from ``butterfly_level[1]`` through a BUFx6f
+(``u_inv/u_core/u_butterfly/place14768``) that drives 12 loads and 44.3 fF;
+the OA211x2 at the end of that wire takes 201.2 ps, nearly all of it the
+wire. The global-route estimate had this lane at +5.0 ps, so the routed
+wire is far longer or more resistive than its estimate. The clock pin is
+the single far sink of a leaf, 42 um from its driver.
+
+Next run
+--------
+
+The route fix now buffers a single far clock sink halfway to its driver
+(a6443d8). The setup paths need a repair that sees the routed wire: a
+routed ECO round that completes (this one stopped on DRT-1231), or a new
+detailed route after a stronger repair of long nets at global routing.
