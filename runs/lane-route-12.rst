@@ -217,18 +217,17 @@ coverage. A third run, beside the CI dry run of a6443d8, gave:
 .. code-block:: text
 
    PASS lock, design, structure, placement, equiv, crossings, lvs, grid,
-        coverage, bench, electrical, parasitics, corners, power; macros,
-        exceptions, constrained and sdc in the first run
+        coverage, bench, electrical, parasitics, corners, power, macros,
+        rtl, ir, exceptions, constrained, sdc, gatesim, routing
    OPEN size: 119,340 cells without buffers and ties (at most 78,000)
    FAIL slack: setup/func/SS -20.9 ps, u_inv/u_core/butterfly_level[1] to
         u_inv/u_core/butterfly_in[138]; 12 of 32,218 endpoints miss, by
         167.8 ps in all
-   FAIL clocks (first run): slew/func/TT and slew/shift/TT 160.52 ps at
+   FAIL clocks: slew/func/TT and slew/shift/TT 160.52 ps at
         u_inv/u_core/g_inverse_results.placing_value[317]/CLK, 1 of 15,554
         pins over 60 ps
-   not ended when this record was written: ir, drc, routing, mutants,
-        gatesim, rtl, goals, levels, record (and, in this run, macros,
-        exceptions, constrained, clocks, sdc)
+   not ended when this record was written (4,904 s in): drc, mutants,
+        goals, levels, record
 
 Worst figures at each corner (first run, ``timing/MODE/CORNER``): setup
 -20.9 ps at SS, +133.3 ps at TT, +186.1 ps at FF; hold +19.9 ps at SS,

@@ -31,8 +31,9 @@ Lane run 12 (`runs/lane-route-12.rst`, flow of e3040dd) has laid the lane
 out on it to GDS and views, and lane sign-off 7 (in part, see below) reads
 setup -20.9 ps at SS on 12 endpoints in the inverse transform, one clock pin
 at 160.5 ps of slew at TT against 60 ps, and size open; hold (+0.1 ps at
-FF), slew and load, LVS, equivalence, placement, grid and the other checks
-it ran pass. Top run 25 (`runs/top-route-18.rst`, flow of 519673c) has laid
+FF), slew and load, LVS, routing, gate-level runs, equivalence, IR drop,
+placement, grid and the other checks it ran pass; DRC and mutants had not
+ended. Top run 25 (`runs/top-route-18.rst`, flow of 519673c) has laid
 the top out on those views through detailed routing and one ECO round: 0
 router violations, setup -3.2 ps on one lane 2 candidate input and hold
 +6.2 ps, extracted. Its second ECO round stopped on a tool error, so it has
@@ -177,9 +178,9 @@ reports are rows of `signoff/pending` or `tb/pending`:
   or a routed ECO round that completes.
 - Lane sign-off 7 ran in part: the sign-off process was stopped twice by
   the machine's memory limit while the top was routed beside it, and the
-  third run had not ended at this commit. Its ir, drc, routing, gatesim,
-  rtl, mutants, goals and record checks have not given a result on lane
-  run 12 (`runs/lane-route-12.rst`).
+  third run had not ended at this commit. Its drc, mutants, goals, levels
+  and record checks have not given a result on lane run 12; routing,
+  gatesim, rtl, IR drop and power pass (`runs/lane-route-12.rst`).
 - Top run 25 (the top on lane run 12's views) has no GDS: its second ECO
   round stopped on EST-0104 (6b35a94 mends the cause, not yet run). After
   its first round it misses setup by 3.2 ps on one lane 2 candidate input.
