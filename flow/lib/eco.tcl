@@ -331,8 +331,14 @@ proc eco_repair_round {} {
   lassign [eco_snapshot] insts_before nets_before
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
   clock_split $::env(ECO_CLOCK_SLEW) eco
+  # Every net is routed again after this round (flow/lib/eco_route.tcl), so
+  # the repair may aim above SETUP_SLACK_MARGIN (ECO_SETUP_MARGIN).
+  set margin $::env(SETUP_SLACK_MARGIN)
+  if { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] } {
+    set margin $::env(ECO_SETUP_MARGIN)
+  }
   # as in eco_round: no buffer removal or pin swap (GRT-0703)
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  repair_timing -setup -setup_margin $margin \
     -skip_buffer_removal -skip_pin_swap \
     -max_iterations $::env(ECO_ITERATIONS) -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
@@ -420,8 +426,44 @@ proc eco_flavor_round { round } {
   global_route -end_incremental
 }
 
+# Flavor swaps, which keep footprint and pins, applied by master only to the
+# routed database SOURCE in a session of its own, which writes 5_route.odb.
+# The global router's incremental mode, which the resizer needs, removes the
+# detailed wires of every net on a swapped cell when it ends (111 nets open
+# in lane run 10e's GDS), so the swaps are not written from this session.
+proc eco_apply_swaps { source } {
+  set swaps {}
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $::eco_masters $name] } {
+      utl::error FLW 955 "eco: $name was added by a round without routing"
+    }
+    set master [[$inst getMaster] getName]
+    if { [dict get $::eco_masters $name] ne $master } {
+      lappend swaps $name $master
+    }
+  }
+  if { [llength [$::eco_block getInsts]] != [dict size $::eco_masters] } {
+    utl::error FLW 956 "eco: a round without routing removed cells"
+  }
+  set script $::env(RESULTS_DIR)/5_4_eco_swaps.tcl
+  set file [open $script w]
+  puts $file "read_db $::env(RESULTS_DIR)/$source"
+  puts $file "set renames [list $::eco_renames]"
+  puts $file "set swaps [list $swaps]"
+  puts $file "set output $::env(RESULTS_DIR)/5_route.odb"
+  puts $file "source $::env(FLOW_LIB)/eco_swaps.tcl"
+  close $file
+  utl::info FLW 957 "eco: [expr { [llength $swaps] / 2 }] flavor swaps applied to the routed database"
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script \
+    > $::env(LOG_DIR)/5_4_eco_swaps.log 2>@1
+}
+
 # The report phase of a round whose detailed routing ran apart: extraction
-# of the routed database, the report, and that database written.
+# of the routed database and the report. Every net was routed again, so
+# setup can read a little off the repair's estimate: up to ECO_FLAVOR_ROUNDS
+# flavor rounds then take what is left, and their swaps are applied to the
+# routed database. Without a miss, that database is written as it stands.
 if { [env_var_equals ECO_PHASE report] } {
   eco_extract 5_4_eco_repair
   if { [env_var_exists_and_non_empty ECO_SDC] } {
@@ -429,7 +471,24 @@ if { [env_var_equals ECO_PHASE report] } {
   }
   eco_report "after the routed repair round"
   eco_clock_report $::env(ECO_CLOCK_SLEW)
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  set flavor_rounds 0
+  if { [env_var_exists_and_non_empty ECO_FLAVOR_ROUNDS] } {
+    set flavor_rounds $::env(ECO_FLAVOR_ROUNDS)
+  }
+  set swapped 0
+  for { set round 1 } { $round <= $flavor_rounds } { incr round } {
+    if { [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 } {
+      break
+    }
+    eco_flavor_round $round
+    eco_report "after flavor round $round"
+    set swapped 1
+  }
+  if { $swapped } {
+    eco_apply_swaps 5_4_eco_routed.odb
+  } else {
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  }
   close [open $::env(RESULTS_DIR)/5_4_eco.ok w]
   exit
 }
@@ -475,39 +534,12 @@ if { [env_var_equals ECO_REPAIR_ROUTED 1] } {
 }
 
 
-# The global router's incremental mode, which the resizer needs, removes the
-# detailed wires of every net on a swapped cell when it ends (111 nets open
-# in lane run 10e's GDS). A flavor swap keeps footprint and pins, so the
-# swaps are applied again, by master only, to the routed database in a
-# session of its own, and that database is written. After a round with
-# routing every net has been routed again, and the database is written as
-# it stands.
+# A flavor swap keeps footprint and pins, so the swaps of rounds without
+# routing are applied to the routed database (eco_apply_swaps). After a
+# round with routing every net has been routed again, and the database is
+# written as it stands.
 if { [env_var_equals ECO_ROUTING 0] && ![env_var_equals ECO_REPAIR_ROUTED 1] } {
-  set swaps {}
-  foreach inst [$::eco_block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $::eco_masters $name] } {
-      utl::error FLW 955 "eco: $name was added by a round without routing"
-    }
-    set master [[$inst getMaster] getName]
-    if { [dict get $::eco_masters $name] ne $master } {
-      lappend swaps $name $master
-    }
-  }
-  if { [llength [$::eco_block getInsts]] != [dict size $::eco_masters] } {
-    utl::error FLW 956 "eco: a round without routing removed cells"
-  }
-  set script $::env(RESULTS_DIR)/5_4_eco_swaps.tcl
-  set file [open $script w]
-  puts $file "read_db $::env(RESULTS_DIR)/5_3_fillcell.odb"
-  puts $file "set renames [list $::eco_renames]"
-  puts $file "set swaps [list $swaps]"
-  puts $file "set output $::env(RESULTS_DIR)/5_route.odb"
-  puts $file "source $::env(FLOW_LIB)/eco_swaps.tcl"
-  close $file
-  utl::info FLW 957 "eco: [expr { [llength $swaps] / 2 }] flavor swaps applied to the routed database"
-  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script \
-    > $::env(LOG_DIR)/5_4_eco_swaps.log 2>@1
+  eco_apply_swaps 5_3_fillcell.odb
 } else {
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 }

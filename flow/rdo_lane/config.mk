@@ -122,19 +122,22 @@ export POST_DETAIL_ROUTE_TCL = flow/lib/supplies.tcl
 # (eco.sdc), bounded repair, incremental routing (flow/lib/eco.tcl).
 export ECO_SDC = flow/rdo_lane/eco.sdc
 export ECO_ITERATIONS = 500
-# One round repairs the slew and setup misses that only the extraction
-# shows. It swaps threshold flavors only and leaves the wires as routed,
-# since the lane's detailed router took over 40 GB again in an ECO round
-# and was stopped for memory.
+# With ECO_REPAIR_ROUTED = 0, ECO_ROUNDS rounds only swap threshold flavors
+# and leave the wires as routed.
 export ECO_ROUNDS = 1
 export ECO_ROUTING = 0
-# A round with routing for what a swap cannot cure (ECO_REPAIR_ROUTED = 1:
-# buffers on slew misses, clock leaves over ECO_CLOCK_SLEW split, setup and
-# hold repaired, its detailed routing in a session of its own) needs the
-# whole machine for its router (45 GB in lane ECO 11). The same repairs now
-# run on the global routes before detailed routing (flow/lib/route_fix.tcl),
-# so the round stays off.
-export ECO_REPAIR_ROUTED = 0
+# The round with routing (ECO_REPAIR_ROUTED = 1) repairs on the extracted
+# routing what a swap cannot cure: buffers on slew misses, clock leaves over
+# ECO_CLOCK_SLEW split and a single far sink buffered, setup to
+# ECO_SETUP_MARGIN and hold. Lane run 12 kept -20.9 ps of setup (a 12-load
+# wire that global routing had estimated at +5.0 ps) and a 160.5 ps clock
+# pin after a flavor round alone. Its detailed routing runs in a session of
+# its own and routes every net again: it needs the whole machine (45 GB).
+# Up to ECO_FLAVOR_ROUNDS flavor rounds then take what the new routing
+# leaves.
+export ECO_REPAIR_ROUTED = 1
+export ECO_SETUP_MARGIN = 15
+export ECO_FLAVOR_ROUNDS = 1
 export ECO_ROUTE_APART = 1
 export ECO_NEIGHBOUR_UM = 1.0
 export ECO_SLEW_MARGIN = 10
