@@ -392,11 +392,37 @@ proc eco_flavor_round { round } {
 
   # Registers keep their flavor: a faster clock to output broke hold on a
   # scan input in the first trial of this round.
-  set registers [all_registers]
-  set_dont_touch $registers
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap \
-    -max_iterations $::env(ECO_ITERATIONS) -verbose
-  unset_dont_touch $registers
+  #
+  # The swap sequence also sizes a cell that has no faster flavor left: a
+  # BUFx10 in SLVT became a BUFx12f, which is wider, after the round with
+  # routing of lane run 12, and the swaps could not be applied to the routed
+  # database (FLW-0962). Such a cell takes back its master and is held, and
+  # the swap runs again, so that timing is read with the cells that the
+  # routed database will hold.
+  set held [all_registers]
+  for { set pass 1 } { $pass <= 3 } { incr pass } {
+    set_dont_touch $held
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap \
+      -max_iterations $::env(ECO_ITERATIONS) -verbose
+    unset_dont_touch $held
+    set undone 0
+    foreach inst [$::eco_block getInsts] {
+      set name [$inst getName]
+      if { ![dict exists $::eco_masters $name] } {
+        continue
+      }
+      set before [[ord::get_db] findMaster [dict get $::eco_masters $name]]
+      if { [$before getWidth] != [[$inst getMaster] getWidth] } {
+        replace_cell [get_cells $name] [$before getName]
+        lappend held [get_cells $name]
+        incr undone
+      }
+    }
+    utl::info FLW 981 "eco: swap pass $pass, $undone resizes that change a cell's width undone"
+    if { $undone == 0 } {
+      break
+    }
+  }
 
   # The driver of each net over the slew limit takes the fastest flavor.
   sta::redirect_string_begin
