@@ -241,10 +241,141 @@ wire. The global-route estimate had this lane at +5.0 ps, so the routed
 wire is far longer or more resistive than its estimate. The clock pin is
 the single far sink of a leaf, 42 um from its driver.
 
+ECO with routing
+----------------
+
+The second ECO of run 12 ran the round with routing on the same routed
+database (``5_3_fillcell.odb``), with the flow of 1ca6705: repair on the
+extracted routing, every net routed again from the global routes, then a
+flavor round. The route fix and detailed routing above stay those of the
+flow of e3040dd; ``flow/lib/clock_split.tcl`` changed after them (a6443d8),
+so their stamps were renewed by hand and ``make RUN=base NUM_CORES=10
+eco-lane`` ran the ECO stage alone. The repair phase took 7 min:
+
+.. code-block:: text
+
+   [INFO FLW-0967] clock net clknet_leaf_91_clk has one sink on its far side, buffered by a BUFx12f_ASAP7_75t_L at (156.9, 23.1)
+   [INFO FLW-0967] clock net clknet_leaf_9_u_inv/u_core/_28719_ has one sink on its far side, buffered by a BUFx12f_ASAP7_75t_L at (175.0, 46.7)
+   [INFO FLW-0968] clock net clknet_2_3_0_u_inv/u_core/_28583_ split, 9 sinks to a BUFx8_ASAP7_75t_L at (181.2, 36.5)
+   [INFO FLW-0968] clock net clknet_2_1_0_u_inv/u_core/_28697_ split, 10 sinks to a BUFx8_ASAP7_75t_L at (130.2, 33.6)
+   setup repair, final: 279 resized, 32 inserted, WNS +11.7 ps (estimates for changed nets), 2 endpoints under the 15 ps margin
+   hold repair, final: 43 buffers, +7.9 ps
+   [INFO FLW-0950] eco: 396 cells new or changed, 17355 nets to route again, 17228 wires removed
+
+Detailed routing (``flow/lib/eco_route.tcl``) removed all 119,298 signal
+wires and routed from the global routes: no violation after 17 iterations,
+in 3 h 35 min 27 s at a peak of 43.5 GB (10 threads), 993,093 um and
+1,691,130 vias; the first route of run 12 took 3 h 42 min for 992,408 um.
+
+.. code-block:: text
+
+   iteration    0       1       2       3      4    5    6    7   8 to 16
+   violations   66,329  17,156  14,955  2,136  618  304  125  89  83, 83, 63, 45, 35, 14, 6, 6, 0
+
+The report phase (``5_4_eco_report.log``) read the new routing extracted:
+
+.. code-block:: text
+
+   eco: after the routed repair round
+   worst slack max -76.7
+   worst slack min 7.6
+   tns max -2591.0
+   [INFO FLW-0970] eco: 0 clock pins over 60 ps, worst 58.0 ps at u_fwd/u_core/g_forward_terms.next_low[88]$_DFFE_PP_/CLK
+
+Its flavor round then stopped when the swaps were applied to the routed
+database: ``[ERROR FLW-0962] eco swaps: BUFx12f_ASAP7_75t_SL does not fit
+the place of u_inv/u_core/u_butterfly/fanout19693``, a BUFx10 in SLVT that
+the swap sequence had sized up (that try read -21.7 ps with such resizes
+counted). cbbbc79 undoes each resize that changes a cell's width, holds the
+cell and swaps again; the report phase then ran again alone on the same
+routed database:
+
+.. code-block:: text
+
+   [INFO FLW-0981] eco: swap pass 1, 9 resizes that change a cell's width undone
+   [INFO FLW-0981] eco: swap pass 2, 1 resizes that change a cell's width undone
+   [INFO FLW-0981] eco: swap pass 3, 0 resizes that change a cell's width undone
+   eco: after flavor round 1
+   worst slack max -36.6
+   worst slack min 7.6
+   tns max -242.1
+   [INFO FLW-0957] eco: 135 flavor swaps applied to the routed database
+
+Read again from the written database and its extraction alone (a probe, not
+part of the flow), setup is -40.4 ps; the round's own figure counts the
+swapped cells' nets with estimates. The worst path:
+
+.. code-block:: text
+
+   launch clock at butterfly_level[1]      470.4 ps  (six delay buffers of the tree,
+                                                      delaybuf_29_clk to _34, and
+                                                      clock gate _55553_)
+   capture clock at placing_value[164]     396.9 ps  (clock gate _55552_ and a BUFx8
+                                                      with 12 loads, 48.2 fF)
+   wire27040 (BUFx24, new in the repair)   12 loads, 44.0 fF
+   place14761/Y                            139.4 ps, nearly all of it the wire from wire27040
+   slack                                   -40.4 ps (36.5 ps of pessimism removal credited)
+
+Two causes add up on these paths. The net behind ``wire27040``, a buffer
+that the repair put in, has 12 loads spread over 91 x 35 um and its driver
+at the west end; extraction gives it 33.5 fF of wire, where the placement
+estimate that the repair used for a changed net gave 24.4 fF (a second
+probe on the same database, reading both), and its far loads see 139 ps.
+Under placement estimates the same database's worst path is another one
+(``scan_out[2]``, -14.1 ps). And the launch registers' clock arrives 73.5 ps after the capture
+registers' (37.0 ps once the common path's pessimism is removed), since the
+tree builder balanced the clock gate of ``butterfly_level`` with six delay
+buffers. Routing every net again also
+moved slack elsewhere: the repair's +11.7 ps estimate became -76.7 ps
+extracted, against -59.9 ps before the round.
+
+=====================================  ===============  ===============
+figure, extracted (ECO report)         flavor round     routed round
+                                       (first ECO)      and flavor round
+=====================================  ===============  ===============
+setup after the ECO (ps)               -20.9            -36.6
+hold (ps)                              +0.1             +7.6
+clock pins over 60 ps, SS or FF        10 (167.3 ps)    0 (58.0 ps)
+=====================================  ===============  ===============
+
+Finishing and views (``make RUN=base NUM_CORES=10 finish-lane
+views-lane``) took 16 min. The final lane: 136,622 cells without macros,
+taps and fill, 15,554 flops, 458 clock gates; LVT 21.9%, RVT 61.9%, SLVT
+16.2% (``reports/cells_final.txt``).
+
+Lane sign-off 8
+---------------
+
+``signoff run signoff/rdo_lane.toml -j 4 --record --out
+build/signoff/rdo_lane-8`` on the database of the second ECO, beside a CI
+dry run. At the time of this record (3,187 s in):
+
+.. code-block:: text
+
+   PASS lock, design, structure, equiv, crossings, lvs, placement, grid,
+        electrical, parasitics, corners, coverage, rtl, bench, exceptions,
+        constrained, clocks, sdc
+   OPEN size: 1.1934e+05 cells without buffers and ties (at most 78,000)
+   FAIL slack: setup/func/SS -40.4 ps, u_inv/u_core/butterfly_level[1] to
+        u_inv/u_core/g_inverse_results.placing_value[164]; 20 of 32,218
+        endpoints miss, by 438.3 ps in all
+   not ended: power, macros, ir, gatesim, routing, drc, mutants, goals,
+        levels, record
+
+Worst figures at each corner (``timing/MODE/CORNER``): setup -40.4 ps at
+SS, +124.5 ps at TT, +177.1 ps at FF in func mode, over 9 ns in shift
+mode; hold +25.7 ps at SS, +16.2 ps at TT, +7.6 ps at FF in both modes;
+slew worst 300.1 ps of 320 ps at SS; capacitance worst 19.8 of 23.04 fF.
+The clock check, which failed in sign-off 7 on one pin at 160.5 ps, passes.
+
 Next run
 --------
 
-The route fix now buffers a single far clock sink halfway to its driver
-(a6443d8). The setup paths need a repair that sees the routed wire: a
-routed ECO round that completes (this one stopped on DRT-1231), or a new
-detailed route after a stronger repair of long nets at global routing.
+A repair on estimates, followed by a new detailed route, does not hold
+setup on these paths: both routes of run 12 read 65 and 88 ps worse
+extracted than their last estimate (+5.0 to -59.9 ps, +11.7 to -76.7 ps). The next lane run needs the clock
+skew of the inverse engine's butterfly paths taken out before routing (the
+delay buffers ahead of clock gate ``_55553_``, or a later capture clock at
+``placing_value`` and ``butterfly_in``), and long nets of many loads
+buffered before detailed routing, with a setup margin that covers the
+difference seen here.
