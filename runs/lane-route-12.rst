@@ -348,7 +348,7 @@ Lane sign-off 8
 
 ``signoff run signoff/rdo_lane.toml -j 4 --record --out
 build/signoff/rdo_lane-8`` on the database of the second ECO, beside a CI
-dry run. At the time of this record (3,187 s in):
+dry run. At the time of this record:
 
 .. code-block:: text
 
@@ -359,8 +359,9 @@ dry run. At the time of this record (3,187 s in):
    FAIL slack: setup/func/SS -40.4 ps, u_inv/u_core/butterfly_level[1] to
         u_inv/u_core/g_inverse_results.placing_value[164]; 20 of 32,218
         endpoints miss, by 438.3 ps in all
-   not ended: power, macros, ir, gatesim, routing, drc, mutants, goals,
-        levels, record
+   later: PASS macros (3,962 s), routing (4,252 s), ir (4,375 s),
+        drc 3 of 3 (4,791 s)
+   not ended at this record: power, gatesim, mutants, goals, levels, record
 
 Worst figures at each corner (``timing/MODE/CORNER``): setup -40.4 ps at
 SS, +124.5 ps at TT, +177.1 ps at FF in func mode, over 9 ns in shift
@@ -368,14 +369,41 @@ mode; hold +25.7 ps at SS, +16.2 ps at TT, +7.6 ps at FF in both modes;
 slew worst 300.1 ps of 320 ps at SS; capacitance worst 19.8 of 23.04 fF.
 The clock check, which failed in sign-off 7 on one pin at 160.5 ps, passes.
 
+Estimates against extraction
+----------------------------
+
+Two probes (not part of the flow) read the database that the second ECO's
+repair wrote (``5_4_eco_grt.odb``, before its detailed routing) three ways,
+against the extraction of the routing that followed:
+
+.. code-block:: text
+
+   parasitics                         WNS (ps)   TNS (ps)   wire fF, 300 largest nets   net27039
+   placement estimate                 -14.1      n/r        6,060                       24.4 fF
+   global-route estimate              -43.6      -684.8     7,028                       32.7 fF
+   extracted after detailed routing   -76.7      -2,593.9   7,220                       33.5 fF
+
+The repair read the old routing's extraction for nets it left and placement
+estimates for those it changed, and aimed at +15 ps. Global-route
+estimates follow the wire capacitance within 3% over those 300 nets, yet
+still read 33 ps better than the new routing. A trial of the repair round
+with global-route estimates under the extraction stopped at once on
+``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+'u_inv/u_core/u_butterfly/_10131_/Y' and net
+'u_inv/u_core/butterfly_out\[444\]' ... found route to 2 pins, expected
+3``: the global routes read back from the routed database do not reach
+every pin of every net.
+
 Next run
 --------
 
 A repair on estimates, followed by a new detailed route, does not hold
 setup on these paths: both routes of run 12 read 65 and 88 ps worse
-extracted than their last estimate (+5.0 to -59.9 ps, +11.7 to -76.7 ps). The next lane run needs the clock
-skew of the inverse engine's butterfly paths taken out before routing (the
-delay buffers ahead of clock gate ``_55553_``, or a later capture clock at
-``placing_value`` and ``butterfly_in``), and long nets of many loads
-buffered before detailed routing, with a setup margin that covers the
-difference seen here.
+extracted than their last estimate (+5.0 to -59.9 ps, +11.7 to -76.7 ps).
+The next lane run needs, before detailed routing, the clock skew of the
+inverse engine's butterfly paths taken out (the delay buffers ahead of
+clock gate ``_55553_``, or a later capture clock at ``placing_value`` and
+``butterfly_in``), nets of many loads spread over 90 um buffered by
+location rather than from one end, and a setup margin at global routing
+that covers the 33 ps between the global-route estimate and the routed
+lane measured above.

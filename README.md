@@ -34,9 +34,9 @@ ECO swapped threshold flavors only; lane sign-off 7 (in part) read setup
 Its second ECO (flow of cbbbc79) repaired on the extracted routing, routed
 every net again and swapped flavors; lane sign-off 8 (in part, see below)
 reads setup -40.4 ps at SS on 20 endpoints in the inverse transform and
-size open. Clock pins, hold (+7.6 ps at FF), slew and load, LVS,
-equivalence, placement, grid, coverage, the testbench and the other checks
-that had ended pass. Top run 25 (`runs/top-route-18.rst`, flow of 519673c)
+size open. Clock pins, hold (+7.6 ps at FF), slew and load, DRC, LVS,
+routing, IR drop, equivalence, placement, grid, coverage, the testbench
+and the other checks that had ended pass. Top run 25 (`runs/top-route-18.rst`, flow of 519673c)
 has laid the top out on the views of the first ECO through detailed routing
 and one ECO round: 0 router violations, setup -3.2 ps on one lane 2
 candidate input and hold +6.2 ps, extracted. Its second ECO round stopped
@@ -82,7 +82,7 @@ registers and the lane's size (through the level check) open
 | top sign-off | `SIGNOFF PASS` | OPEN (sign-off 5): 131 pins over the 320 ps slew limit at SS, worst 753.0 ps, on 130 nets of which 129 cross a lane (138 pins in sign-off 3); port registers 81.5 ps from the mean at SS (limit 45.45 ps), from the later clock of the residual capture registers; the lane's size, through the level check. DRC, LVS, IR drop, setup and hold at SS, TT and FF in both modes (+14.0 and +6.9 ps), clock pin slew, routing, equivalence, gate-level runs, mutants and power pass | top run 24, sign-offs 4 and 5, `runs/top-route-17.rst` |
 | lane detailed route | no violation | 0 violations after 12 iterations, 3 h 13 min at 10 threads, 44.4 GB (run 11); 5 h 17 min at 8 threads on an earlier machine (run 10e); 0 violations after 17 iterations, 3 h 42 min at 10 threads, 44.6 GB (run 12); every net again in run 12's second ECO: 0 violations after 17 iterations, 3 h 35 min, 43.5 GB | `runs/lane-route-11.rst`, 2e63380; `runs/lane-route-10.rst`, c9d838a |; `runs/lane-route-12.rst`, e3040dd and cbbbc79
 | routed lane, extracted (ECO stage report) | met, slew 320 ps | setup +5.3 ps (-17.2 ps before the flavor round), hold +1.2 ps, no pin over the slew limit, 2 clock pins at 62.6 ps with SS and FF loaded (run 11); run 10e read 187 slew pins over; run 12: setup -59.9 ps before and -20.9 ps after the flavor round, hold +0.1 ps, no pin over the slew limit, 10 clock pins over 60 ps with SS and FF loaded (worst 167.3 ps); second ECO: -76.7 ps after the round with routing, -36.6 ps after its flavor round, hold +7.6 ps, no clock pin over 60 ps (worst 58.0 ps) (missed) | `runs/lane-route-11.rst`, 1fbe37c |; `runs/lane-route-12.rst`, e3040dd and cbbbc79
-| lane DRC and LVS | no class of error beyond a stock block's | DRC PASS 3 of 3 (258 rules), LVS PASS 7 of 7, 0 of 137,134 nets open (lane run 11) | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
+| lane DRC and LVS | no class of error beyond a stock block's | DRC PASS 3 of 3 (258 rules), LVS PASS 7 of 7, 0 of 137,134 nets open (lane run 11); lane run 12 after its second ECO: DRC PASS 3 of 3, LVS PASS 7 of 7, routing PASS 5 of 5 | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c; sign-off 8, lane run 12, cbbbc79 |
 | lane clock tree | port registers within 5% of the period or 30 ps of the mean, slew 60 ps at TT | sign-off (limit 45.45 ps): port registers at most +31.7 ps at SS, slew 51.24 ps at TT; the project's script, which holds port registers to the stricter 30 ps, reads -18.6 to +31.7 ps at SS (one register over), -14.7 to +26.6 ps at TT, mean insertion 427.5 ps at SS; lane run 12, sign-off 7 (first ECO): one of 15,554 clock pins at 160.5 ps of slew at TT (`u_inv/u_core/g_inverse_results.placing_value[317]`, the single far sink of a leaf); sign-off 8 (second ECO, that sink buffered): clocks pass, 10 of 10 items | sign-off 5 and `scripts/clock_tree.tcl`, lane run 11, 1fbe37c |; sign-offs 7 and 8, lane run 12
 | top clock tree | lane clk pins early by the lane's insertion delay; port registers as for the lane; slew 60 ps at TT | lane clk pins early by 313.5 to 326.1 ps at TT against the lane's mean insertion of 321.9 ps; port registers up to +60.1 ps at TT, +81.5 ps at SS and +47.3 ps at FF (residual capture registers, later clock); 115.8 ps of slew at lane 2's clk pin at TT (missed) | `scripts/clock_tree.tcl` (`make clock-tree-top`), top run 24 |
 | cost path | within 5 cycles | 3 register stages and a 2-cycle grant wait: 5 | `scripts/cost_path.py`, 0cec87a |
@@ -186,9 +186,9 @@ reports are rows of `signoff/pending` or `tb/pending`:
   (`runs/lane-route-12.rst`). The first ECO's clock pin at 160.5 ps is
   buffered in the second, where clocks pass. The next lane run needs that
   skew and such nets dealt with before detailed routing.
-- Lane sign-off 8 had not ended at this commit: its power, macros, ir,
-  gatesim, routing, drc, mutants, goals, levels and record checks have no
-  result on the second ECO yet. Lane sign-off 7, on the first ECO, had not
+- Lane sign-off 8 had not ended at this commit: its power, gatesim,
+  mutants, goals, levels and record checks have no result on the second
+  ECO yet; its drc, routing, ir and macros checks pass. Lane sign-off 7, on the first ECO, had not
   ended its drc, mutants, goals, levels and record checks either
   (`runs/lane-route-12.rst`).
 - Top run 25 (the top on the views of lane run 12's first ECO) has no GDS:
