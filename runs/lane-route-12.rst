@@ -348,20 +348,21 @@ Lane sign-off 8
 
 ``signoff run signoff/rdo_lane.toml -j 4 --record --out
 build/signoff/rdo_lane-8`` on the database of the second ECO, beside a CI
-dry run. At the time of this record:
+dry run. It took 5,060 s and read ``SIGNOFF FAIL rdo_lane (not signed off):
+26 passed; failed: slack; open: size``:
 
 .. code-block:: text
 
    PASS lock, design, structure, equiv, crossings, lvs, placement, grid,
         electrical, parasitics, corners, coverage, rtl, bench, exceptions,
-        constrained, clocks, sdc
+        constrained, clocks, sdc, macros, power (95.04 mW), routing,
+        gatesim, ir, drc (3 of 3), mutants, goals
    OPEN size: 1.1934e+05 cells without buffers and ties (at most 78,000)
    FAIL slack: setup/func/SS -40.4 ps, u_inv/u_core/butterfly_level[1] to
         u_inv/u_core/g_inverse_results.placing_value[164]; 20 of 32,218
         endpoints miss, by 438.3 ps in all
-   later: PASS macros (3,962 s), routing (4,252 s), ir (4,375 s),
-        drc 3 of 3 (4,791 s)
-   not ended at this record: power, gatesim, mutants, goals, levels, record
+   N/A  frozen, antenna, rebuilt, levels, faults, record (17 figures
+        written to runs/signoff.csv)
 
 Worst figures at each corner (``timing/MODE/CORNER``): setup -40.4 ps at
 SS, +124.5 ps at TT, +177.1 ps at FF in func mode, over 9 ns in shift

@@ -4,18 +4,18 @@ rdo_lane,bench_cycles_per_8x8,96
 rdo_lane,bench_multipliers,4
 rdo_lane,bench_res_beats_per_8x8,8
 rdo_lane,bench_res_cycles_per_8x8,8
-rdo_lane,cell_area_um2,18261.8
-rdo_lane,core_area_um2,36876.9
-rdo_lane,die_area_um2,37752.2
+rdo_lane,cell_area_um2,18251.4
+rdo_lane,core_area_um2,36998.2
+rdo_lane,die_area_um2,37875.3
 rdo_lane,excepted_endpoints,0
 rdo_lane,exceptions,2
-rdo_lane,hold_slack_ns,0.001192
+rdo_lane,hold_slack_ns,0.007561
 rdo_lane,period_ns,0.909
-rdo_lane,power_mw,94.8334
-rdo_lane,setup_slack_ns,0.005325
-rdo_lane,synth_cells,130306
-rdo_lane,timed_endpoints,64250
-rdo_lane,wire_length_um,966020
+rdo_lane,power_mw,95.0435
+rdo_lane,setup_slack_ns,-0.040405
+rdo_lane,synth_cells,130625
+rdo_lane,timed_endpoints,64666
+rdo_lane,wire_length_um,993094
 rdo_top,bench_cycles_per_4x4,28
 rdo_top,bench_cycles_per_8x8,96
 rdo_top,bench_multipliers,4

@@ -32,11 +32,11 @@ GDS and views twice from one detailed route (flow of e3040dd). Its first
 ECO swapped threshold flavors only; lane sign-off 7 (in part) read setup
 -20.9 ps at SS and one clock pin at 160.5 ps of slew at TT against 60 ps.
 Its second ECO (flow of cbbbc79) repaired on the extracted routing, routed
-every net again and swapped flavors; lane sign-off 8 (in part, see below)
-reads setup -40.4 ps at SS on 20 endpoints in the inverse transform and
-size open. Clock pins, hold (+7.6 ps at FF), slew and load, DRC, LVS,
-routing, IR drop, equivalence, placement, grid, coverage, the testbench
-and the other checks that had ended pass. Top run 25 (`runs/top-route-18.rst`, flow of 519673c)
+every net again and swapped flavors; lane sign-off 8 reads `SIGNOFF FAIL`:
+setup -40.4 ps at SS on 20 endpoints in the inverse transform, and size
+open. Its other 26 checks pass, among them clock pins, hold (+7.6 ps at
+FF), slew and load, DRC, LVS, routing, IR drop, power, equivalence,
+gate-level runs, mutants, placement, grid, coverage and the testbench. Top run 25 (`runs/top-route-18.rst`, flow of 519673c)
 has laid the top out on the views of the first ECO through detailed routing
 and one ECO round: 0 router violations, setup -3.2 ps on one lane 2
 candidate input and hold +6.2 ps, extracted. Its second ECO round stopped
@@ -74,7 +74,7 @@ registers and the lane's size (through the level check) open
 | lane cells | about 26,000, ceiling 52,000 | 130,306 at synthesis (127,053 before the array mapping), 125,262 placed, 142,861 routed before the array mapping (missed); lane run 12: 130,625 at synthesis, 136,495 final after the first ECO and 136,622 after the second (no macros, taps or fill), 119,340 without buffers and ties in sign-offs 7 and 8 (missed) | lane synthesis 7; lane runs 9 and 5 |; lane run 12, `runs/lane-route-12.rst`
 | top cells of its own | about 12,000, ceiling 24,000 | 14,312 at synthesis, 18,767 final (run 24; 18,639 in run 23); size passes in sign-off; run 25 (RTL of 204daaa): 14,192 at synthesis, 15,511 placed | lane synthesis 7; top run 24, `runs/top-route-17.rst` |; top run 25
 | placed setup at SS, 909 ps | WNS no worse than -45 ps | lane -7.2 ps; top -67.1 ps on three lane 2 scan ports (missed) | lane run 3, 44c75a9; top run 3, 0cec87a |
-| setup and hold, routed lane (sign-off) | met at SS and FF, 5% OCV | met: 36 of 36 items at SS, TT and FF in both modes, setup +5.3 ps at SS, hold +1.2 ps at FF (lane run 11). Lane run 12, first ECO: setup -20.9 ps at SS in func mode, 12 of 32,218 endpoints (TNS -167.8 ps), hold +0.1 ps at FF (sign-off 7). Second ECO: setup -40.4 ps at SS in func mode, 20 of 32,218 endpoints (TNS -438.3 ps), all in the inverse transform, behind a 12-load net whose routed wire gives 139 ps and a launch clock 37.0 ps after the capture clock; +124.5 ps at TT and +177.1 ps at FF; hold +25.7, +16.2 and +7.6 ps at SS, TT and FF; shift mode met (missed) | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |; sign-offs 7 and 8 (in part), lane run 12, e3040dd and cbbbc79
+| setup and hold, routed lane (sign-off) | met at SS and FF, 5% OCV | met: 36 of 36 items at SS, TT and FF in both modes, setup +5.3 ps at SS, hold +1.2 ps at FF (lane run 11). Lane run 12, first ECO: setup -20.9 ps at SS in func mode, 12 of 32,218 endpoints (TNS -167.8 ps), hold +0.1 ps at FF (sign-off 7). Second ECO: setup -40.4 ps at SS in func mode, 20 of 32,218 endpoints (TNS -438.3 ps), all in the inverse transform, behind a 12-load net whose routed wire gives 139 ps and a launch clock 37.0 ps after the capture clock; +124.5 ps at TT and +177.1 ps at FF; hold +25.7, +16.2 and +7.6 ps at SS, TT and FF; shift mode met (missed) | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |; sign-off 7 (in part) and sign-off 8, lane run 12, e3040dd and cbbbc79
 | slew and load, routed lane (sign-off) | 320 ps at SS | no pin over, worst 310.9 ps at SS; capacitance worst 17.8 of 23.04 fF (lane run 11); run 10e had 172 pins over; lane run 12: no pin over, worst 311.2 ps, capacitance worst 16.4 fF (first ECO), worst 300.1 ps and 19.8 fF (second ECO) | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |; sign-offs 7 and 8, lane run 12
 | lane after global route (flow) | met | setup +5.0 ps, TNS 0, hold +9.7 ps with the 10 ps margin, no slew violator, worst clock pin 50.3 ps at TT, after the route fix; incremental routes with congestion reported (GRT-0115) | lane run 11, 2e63380 |
 | top after global route (flow) | met | setup -7.1 ps after repair (TNS -18.4 ps), hold -5.0 ps, no overflow (run 24; missed there, met after the ECO); run 23 read -0.3 and -4.4 ps; run 25: -11.3 and -2.5 ps after repair, no overflow | top run 24, `runs/top-route-17.rst`; top run 23, `runs/top-route-16.rst` |; top run 25, `runs/top-route-18.rst`
@@ -94,7 +94,7 @@ registers and the lane's size (through the level check) open
 | coverage | 90% of lines and branches | top 99.90% of lines and 99.28% of branches, lane 99.85% and 98.97% | `signoff run --only lock,design,bench,coverage,mutants`, 204daaa |
 | mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20 in control; lane 29 of 30 and 18 of 20 with the lane's own testbench as an extra bench (28 of 30, 93.3%, by the top's testbench alone), three survivors: two proved to change no level or rate (`make formal-mutants`), one open (`runs/mutants-2.rst`) | `signoff run --only lock,design,bench,coverage,mutants` in the CI dry run of ba0cb5b (RTL of 204daaa) |
 | chroma ECO | a late ECO, laid out and signed off | not done | |
-| lane power and IR drop (sign-off) | IR drop at most 1% | 94.83 mW at TT on the workload; drop 0.56% on VDD and 0.58% on VSS | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c |
+| lane power and IR drop (sign-off) | IR drop at most 1% | 94.83 mW at TT on the workload; drop 0.56% on VDD and 0.58% on VSS (lane run 11); lane run 12 after its second ECO: 95.04 mW, IR drop passes | `runs/lane-route-11.rst`, sign-off 5, 1fbe37c; sign-off 8, lane run 12, cbbbc79 |
 | top power and IR drop (sign-off) | IR drop at most 2% | 400.1 mW at TT on the workload; drop 1.41% on VDD and 1.45% on VSS at the bump points of `signoff/rdo_top.bumps.toml` (6.48% and 6.66% in run 22) | top run 24, sign-off 4, `runs/top-route-17.rst` |
 | flat timing | met in both modes at SS and FF | setup -142.0 ps at SS (func) on lane 2's candidate inputs from dispatch, TNS -2,314.7 ps; hold -20.5 ps at SS in the top's own residual paths (both modes); FF passes in both modes, func +176.0 and +1.2 ps (missed) | `make flat-timing`, lane run 11 and top run 24, `runs/top-route-17.rst` |
 
@@ -107,7 +107,7 @@ block, a STATUS.busy that read 0, 65 cycles an 8x8 at MULTIPLIERS = 6).
 It matches the bit-exact reference model in all twelve testbench runs, and
 the sustained 8x8 workload reaches the locked goal of 96 cycles a candidate.
 The RTL of 204daaa is laid out in lane run 12 (to GDS and views, two
-ECOs, each signed off in part) and top run 25 (on the views of the lane's
+ECOs; sign-off 7 in part, sign-off 8 whole) and top run 25 (on the views of the lane's
 first ECO, through one ECO round, no GDS); the next paragraph is of the RTL
 of commit 0cec87a.
 
@@ -186,11 +186,9 @@ reports are rows of `signoff/pending` or `tb/pending`:
   (`runs/lane-route-12.rst`). The first ECO's clock pin at 160.5 ps is
   buffered in the second, where clocks pass. The next lane run needs that
   skew and such nets dealt with before detailed routing.
-- Lane sign-off 8 had not ended at this commit: its power, gatesim,
-  mutants, goals, levels and record checks have no result on the second
-  ECO yet; its drc, routing, ir and macros checks pass. Lane sign-off 7, on the first ECO, had not
-  ended its drc, mutants, goals, levels and record checks either
-  (`runs/lane-route-12.rst`).
+- Lane sign-off 7, on the first ECO of run 12, did not end its drc,
+  mutants, goals, levels and record checks; sign-off 8, on the second ECO,
+  ran every check (`runs/lane-route-12.rst`).
 - Top run 25 (the top on the views of lane run 12's first ECO) has no GDS:
   its second ECO round stopped on EST-0104 (6b35a94 mends the cause, not
   yet run). After its first round it misses setup by 3.2 ps on one lane 2
