@@ -122,7 +122,7 @@ endif
 LANE_cts_HASH = $(LANE_CTS_HASH)
 LANE_finish_HASH = $(LANE_FINISH_HASH)
 LANE_CTS_HASH = $(LANE_PLACE_HASH)$(call file_hash,flow/lib/clock.tcl flow/lib/clock_pre.tcl flow/lib/clock_post.tcl flow/lib/scan.tcl flow/lib/scan_leaf.tcl flow/rdo_lane/clock_post.tcl flow/rdo_lane/flow_tree.sdc)$(call config_part,flow/rdo_lane/config.mk,clock tree)
-LANE_ROUTE_HASH = $(LANE_CTS_HASH)$(call file_hash,flow/lib/route_repair.tcl flow/rdo_lane/global_route.tcl)$(call config_part,flow/rdo_lane/config.mk,routing)
+LANE_ROUTE_HASH = $(LANE_CTS_HASH)$(call file_hash,flow/lib/route_repair.tcl flow/rdo_lane/global_route.tcl flow/rdo_lane/route_rc.tcl)$(call config_part,flow/rdo_lane/config.mk,routing)
 LANE_ROUTE_FIX_HASH = $(LANE_ROUTE_HASH)$(call file_hash,flow/lib/route_fix.tcl flow/lib/clock_split.tcl flow/lib/fanout.tcl)
 LANE_ECO_HASH = $(LANE_ROUTE_FIX_HASH)$(call file_hash,flow/lib/eco.tcl flow/lib/eco_swaps.tcl flow/lib/eco_route.tcl flow/rdo_lane/eco.sdc)$(call config_part,flow/rdo_lane/config.mk,eco)
 LANE_FINISH_HASH = $(LANE_ECO_HASH)$(call config_part,flow/rdo_lane/config.mk,finishing)
@@ -157,6 +157,20 @@ $(LANE)/route_fix.done: $(LANE)/route_fix.hash $(LANE)/global_route.done
 $(LANE)/route.done: $(LANE)/route_fix.done
 	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
+
+# Layer RC of the lane's estimates from global routing on
+# (flow/rdo_lane/route_rc.tcl, committed): the global routes of a routed lane
+# against the ECO's extraction of its detailed route. Not part of the build;
+# this target writes the file again from the lane's last run.
+.PHONY: lane-route-rc
+lane-route-rc:
+	test -f $(LANE)/results/5_1_grt.odb && test -f $(LANE)/results/5_4_eco_0.spef
+	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" NET_RC_DB=5_1_grt.odb \
+	  NET_RC_SPEF=$(LANE)/results/5_4_eco_0.spef NET_RC_OUT=$(LANE)/reports/net_rc.csv \
+	  RUN_SCRIPT=flow/lib/net_rc.tcl RUN_LOG_NAME_STEM=net_rc run
+	$(PYTHON) scripts/fit_layer_rc.py $(LANE)/reports/net_rc.csv --layers M2 M3 M4 M5 \
+	  --vias V1 V2 V3 V4 --out flow/rdo_lane/route_rc.tcl \
+	  --note "lane run $(RC_RUN): global routes of 5_1_grt.odb against the extraction of its detailed route"
 
 # The ECO reads 5_3_fillcell.odb and writes 5_route.odb, so it can run again.
 $(LANE)/eco.done: $(LANE)/eco.hash $(LANE)/route.done

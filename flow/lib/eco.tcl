@@ -10,6 +10,10 @@ if { [env_var_equals ECO_PHASE report] } {
   load_design 5_3_fillcell.odb 5_route.sdc
 }
 set_propagated_clock [all_clocks]
+# the layer RC of the global-route stage, for nets that are estimated
+if { [env_var_exists_and_non_empty ROUTE_RC_TCL] } {
+  source $::env(ROUTE_RC_TCL)
+}
 
 set ::eco_block [ord::get_db_block]
 source $::env(FLOW_LIB)/clock_split.tcl

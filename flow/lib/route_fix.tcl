@@ -50,16 +50,21 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
   }
 }
 
-# signal wires, then setup and hold with the new clock arrivals
+# signal wires, then setup and hold with the new clock arrivals, to the
+# margin of the global-route repair (route_repair.tcl)
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+if { [env_var_exists_and_non_empty ROUTE_SETUP_MARGIN] } {
+  set setup_margin $::env(ROUTE_SETUP_MARGIN)
+}
 global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -verbose
 route_fix_legalize
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
+repair_timing -setup -setup_margin $setup_margin -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
 route_fix_legalize
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
+repair_timing -setup -setup_margin $setup_margin -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing

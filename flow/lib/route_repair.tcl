@@ -15,13 +15,19 @@ if { [env_var_exists_and_non_empty ROUTE_SLEW_MARGIN] } {
 if { [env_var_exists_and_non_empty MAX_FANOUT] } {
   source $::env(FLOW_LIB)/fanout.tcl
 }
+# ROUTE_SETUP_MARGIN, where set, is the setup margin of the repairs on the
+# global routes, in place of the clock tree's SETUP_SLACK_MARGIN.
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+if { [env_var_exists_and_non_empty ROUTE_SETUP_MARGIN] } {
+  set setup_margin $::env(ROUTE_SETUP_MARGIN)
+}
 repair_design -slew_margin $slew_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
+repair_timing -setup -setup_margin $setup_margin -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
 global_route -start_incremental
 detailed_placement
@@ -35,7 +41,7 @@ report_tns -digits 1
 # The hold repair and legalization above took setup from +4.5 to -33.9 ps
 # in lane run 10d. One more bounded setup pass on the final estimate met it
 # again (+5.1 ps, hold +9.8 ps, lane run 10e).
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
+repair_timing -setup -setup_margin $setup_margin -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

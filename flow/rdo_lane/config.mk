@@ -115,6 +115,15 @@ export ROUTE_REPAIR_ITERATIONS = 1500
 # limit, and the extracted lane read up to 405 ps (314 pins over): repair
 # aims 25% under the limit.
 export ROUTE_SLEW_MARGIN = 25
+# From global routing on, the estimates use the layer RC fitted to lane run
+# 12's extraction (flow/rdo_lane/global_route.tcl). Its worst endpoints
+# read about 40 ps slower on their data paths extracted than estimated.
+export ROUTE_RC_TCL = flow/rdo_lane/route_rc.tcl
+# The fit leaves the clock nets out. On run 12's worst path the capture
+# branch came out 16 ps earlier extracted than estimated, against the
+# launch branch, so the repairs on the global routes keep that much more
+# setup margin than the clock tree's.
+export ROUTE_SETUP_MARGIN = 20
 export POST_DETAIL_ROUTE_TCL = flow/lib/supplies.tcl
 
 # eco
@@ -134,8 +143,12 @@ export ECO_ROUTING = 0
 # pin after a flavor round alone. Its detailed routing runs in a session of
 # its own and routes every net again: it needs the whole machine (45 GB).
 # Up to ECO_FLAVOR_ROUNDS flavor rounds then take what the new routing
-# leaves.
-export ECO_REPAIR_ROUTED = 1
+# leaves. On run 12 that round read -76.7 ps extracted after its new
+# routing (-36.6 ps after the flavor round) where its repair had estimated
+# +11.7 ps, against -20.9 ps for the flavor round alone. The route fix now
+# buffers a single far clock sink before detailed routing, so the lane's
+# ECO is the flavor round.
+export ECO_REPAIR_ROUTED = 0
 export ECO_SETUP_MARGIN = 15
 export ECO_FLAVOR_ROUNDS = 1
 export ECO_ROUTE_APART = 1
