@@ -119,11 +119,11 @@ export ROUTE_SLEW_MARGIN = 25
 # 12's extraction (flow/rdo_lane/global_route.tcl). Its worst endpoints
 # read about 40 ps slower on their data paths extracted than estimated.
 export ROUTE_RC_TCL = flow/rdo_lane/route_rc.tcl
-# The fit leaves the clock nets out. On run 12's worst path the capture
-# branch came out 16 ps earlier extracted than estimated, against the
-# launch branch, so the repairs on the global routes keep that much more
-# setup margin than the clock tree's.
-export ROUTE_SETUP_MARGIN = 20
+# With the fit, run 12's 200 worst extracted endpoints still read 28.7 ps
+# worse on average than estimated (42.5 ps with the platform's RC), partly
+# from the clock branches, which the fit leaves out. The repairs on the
+# global routes keep that margin.
+export ROUTE_SETUP_MARGIN = 30
 export POST_DETAIL_ROUTE_TCL = flow/lib/supplies.tcl
 
 # eco
