@@ -12,6 +12,10 @@ load_design 5_1_0_grt.odb 5_1_grt.sdc
 source $::env(FLOW_LIB)/clock_split.tcl
 # the stage's layer adjustments and routing layers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+# the estimates' layer RC of the global-route repair (route_repair.tcl)
+if { [env_var_exists_and_non_empty ROUTE_RC_TCL] } {
+  source $::env(ROUTE_RC_TCL)
+}
 set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty MAX_FANOUT] } {
   source $::env(FLOW_LIB)/fanout.tcl

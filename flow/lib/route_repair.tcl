@@ -4,6 +4,15 @@
 # inserting buffers for a thousand iterations after the hold TNS had stopped
 # improving. Here each repair has an iteration limit, and what is left goes
 # to the routed database's ECO.
+#
+# ROUTE_RC_TCL, where set, holds layer RC fitted to the extraction of an
+# earlier routed run (scripts/fit_layer_rc.py), for the estimates from here
+# on. It is read after global routing, since the router's own costs read the
+# layer RC too: sourced before it, the lane's global route of run 12 ended
+# with 16 gcells over capacity instead of none.
+if { [env_var_exists_and_non_empty ROUTE_RC_TCL] } {
+  source $::env(ROUTE_RC_TCL)
+}
 estimate_parasitics -global_routing
 # Extraction read slews up to 27% over the limit that the global-route
 # estimate had met (lane run 5), so the design repair may keep a margin

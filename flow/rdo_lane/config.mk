@@ -115,9 +115,9 @@ export ROUTE_REPAIR_ITERATIONS = 1500
 # limit, and the extracted lane read up to 405 ps (314 pins over): repair
 # aims 25% under the limit.
 export ROUTE_SLEW_MARGIN = 25
-# From global routing on, the estimates use the layer RC fitted to lane run
-# 12's extraction (flow/rdo_lane/global_route.tcl). Its worst endpoints
-# read about 40 ps slower on their data paths extracted than estimated.
+# After global routing, the estimates use the layer RC fitted to lane run
+# 12's extraction (flow/lib/route_repair.tcl). Its worst endpoints read
+# about 40 ps slower on their data paths extracted than estimated.
 export ROUTE_RC_TCL = flow/rdo_lane/route_rc.tcl
 # With the fit, run 12's 200 worst extracted endpoints still read 28.7 ps
 # worse on average than estimated (42.5 ps with the platform's RC), partly

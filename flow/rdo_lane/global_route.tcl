@@ -1,16 +1,5 @@
-# Lane global routing: layer adjustments, and the layer RC of the
-# estimates from here on
+# Lane global routing: layer adjustments
 source $::env(FASTROUTE_TCL)
-
-# The platform's layer RC (setRC.tcl) is fitted to other designs. On lane
-# run 12 the data paths of the worst endpoints read about 40 ps slower
-# extracted than on the global-route estimate, with the wire capacitance
-# close and the slews at the loads higher. ROUTE_RC_TCL holds the layer RC
-# fitted to that run's extraction (scripts/fit_layer_rc.py), so that the
-# repairs on the global routes see those delays.
-if { [env_var_exists_and_non_empty ROUTE_RC_TCL] } {
-  source $::env(ROUTE_RC_TCL)
-}
 
 # M2 carries the pin hookups of every cell, and in lane run 9 it held 58% of
 # the global routes and two thirds of the detailed router's violations,
