@@ -40,7 +40,13 @@ gate-level runs, mutants, placement, grid, coverage and the testbench. Top run 2
 has laid the top out on the views of the first ECO through detailed routing
 and one ECO round: 0 router violations, setup -3.2 ps on one lane 2
 candidate input and hold +6.2 ps, extracted. Its second ECO round stopped
-on a tool error, so it has no GDS and no sign-off. The lane's and the top's sign-off figures in the
+on a tool error, so it has no GDS and no sign-off. Lane run 13
+(`runs/lane-route-13.rst`, flow of 9a1ec70) lays the lane out again from
+run 12's clock tree, with the estimates after global routing fitted to run
+12's extraction and a 30 ps setup margin there; its route fix ends at
+-1.6 ps of setup on the fitted estimate, hold +10.0 ps and clock pin slew
+58.3 ps, and its detailed routing, ECO and sign-off have not ended at this
+commit. The lane's and the top's sign-off figures in the
 table are therefore of the RTL frozen at 0cec87a (lane run 11, top run 24)
 except where a row names lane run 12 or top run 25.
 
@@ -48,16 +54,16 @@ Figures are from the runs named, on the commits given (a run's commit of
 "record" is the commit that adds its record). Lane run 11 comes from the
 flow of commit 1fbe37c, lane run 12 from e3040dd up to detailed routing,
 its first ECO and finish from the same flow and its second ECO, finish and
-views from cbbbc79. Top run 24 comes from the flow of commit 63bc7fb, on
+views from cbbbc79, lane run 13 from 9a1ec70. Top run 24 comes from the flow of commit 63bc7fb, on
 the views of lane run 11, with the lanes' GDS merged in; top run 22 (flow
 of 2ce9b07) is kept where later runs were not measured; top run 25 comes
 from the flow of 519673c. The figures of this README come from runs on
 commits up to cbbbc79: the testbench, rate and top coverage and mutant
 figures from 204daaa, the lane's coverage and mutant figures from the CI
 dry run of ba0cb5b (same RTL, with the lane's own testbench), and the other
-layout and sign-off figures from the commits named. A CI dry run from a clean clone with an empty HOME passed on cbbbc79
-(exit 0 in 3,563 s); the commits after it change only documents, run
-records, the pending list and the lane picture.
+layout and sign-off figures from the commits named. A CI dry run from a clean clone with an empty HOME passed on 4e81c2f
+(exit 0 in 3,279 s); the commits after it change the lane's flow from
+global routing on, which CI does not run, and documents and run records.
 Lane run 11 was routed to GDS and run through the whole sign-off: sign-off
 6 read `SIGNOFF OPEN` with 28 checks passed and size alone open
 (`runs/lane-route-11.rst`). Top run 24 was routed to GDS with that lane's
@@ -129,9 +135,14 @@ across the middle of each lane, where sign-off's IR analysis feeds a lane's
 current into its supply straps (`runs/top-route-16.rst`). An ECO stage
 (`flow/lib/eco.tcl`) runs on the routed database of each level before
 finishing, with a second round at the top if the first leaves a miss. The
-lane's ECO repairs on the extracted routing, then routes every net of the
-lane again from the global routes in a session of its own (3 h 35 min,
-43.5 GB in run 12), and ends with a round of threshold-flavor swaps.
+lane's ECO is a round of threshold-flavor swaps on the extracted routing;
+a round that repairs on the extracted routing and routes every net again
+(`ECO_REPAIR_ROUTED = 1`, 3 h 35 min and 43.5 GB in run 12) stays in the
+flow but is off, since on run 12 it read worse than the swaps alone. After
+global routing, the lane's estimates use layer RC fitted to the
+extraction of run 12 (`flow/rdo_lane/route_rc.tcl`, written by
+`make lane-route-rc` with `scripts/fit_layer_rc.py`), and its repairs there
+keep a setup margin of 30 ps (`runs/lane-route-13.rst`).
 
 Open items, each with its figure and cause in `runs/`. Those that a check
 reports are rows of `signoff/pending` or `tb/pending`:
@@ -184,8 +195,10 @@ reports are rows of `signoff/pending` or `tb/pending`:
   its far loads see 139 ps; the launch registers' clock (six delay buffers
   ahead of their clock gate) arrives 37.0 ps after the capture registers'
   (`runs/lane-route-12.rst`). The first ECO's clock pin at 160.5 ps is
-  buffered in the second, where clocks pass. The next lane run needs that
-  skew and such nets dealt with before detailed routing.
+  buffered in the second, where clocks pass. Lane run 13 repairs on
+  estimates fitted to run 12's extraction, to a 30 ps setup margin, before
+  detailed routing; its detailed routing, ECO and sign-off have not ended
+  at this commit (`runs/lane-route-13.rst`).
 - Lane sign-off 7, on the first ECO of run 12, did not end its drc,
   mutants, goals, levels and record checks; sign-off 8, on the second ECO,
   ran every check (`runs/lane-route-12.rst`).
