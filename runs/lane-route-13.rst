@@ -167,3 +167,18 @@ The setup repairs did not reach the 30 ps margin: each pass ended with
 reads -1.6 ps, where run 12 read +5.0 ps on the platform's; the fit alone
 put run 12's 200 worst endpoints 13.8 ps lower. Detailed routing started on
 this database at 19:06 (``make RUN=base NUM_CORES=10 route-lane``).
+
+Detailed routing
+----------------
+
+Detailed routing (10 threads) had not ended at the commit that adds this
+section. Its first iterations, against run 12's:
+
+.. code-block:: text
+
+   iteration    0        1        2
+   run 12       66,669   17,080   14,755   (0 after 17 iterations, 3 h 42 min)
+   run 13       68,395   18,489   15,789   (2 h 50 min from the stage's start)
+
+It had reached 43.8 GB by then, on a machine of 47 GB, with nothing
+else running.
