@@ -171,14 +171,19 @@ this database at 19:06 (``make RUN=base NUM_CORES=10 route-lane``).
 Detailed routing
 ----------------
 
-Detailed routing (10 threads) had not ended at the commit that adds this
-section. Its first iterations, against run 12's:
+Detailed routing (``make RUN=base NUM_CORES=10 route-lane``) ended with no
+violation after 22 iterations, in 4 h 33 min at a peak of 45.3 GB on a
+machine of 47 GB, with nothing else running:
 
 .. code-block:: text
 
-   iteration    0        1        2
-   run 12       66,669   17,080   14,755   (0 after 17 iterations, 3 h 42 min)
-   run 13       68,395   18,489   15,789   (2 h 50 min from the stage's start)
+   iteration    0        1        2        3      4    5    6    7    8    9   10  11  12 to 20  21
+   run 12       66,669   17,080   14,755   2,041  717  353  210  154  65   50  33  27  ...       (0 at 17)
+   run 13       68,395   18,489   15,789   2,481  656  320  175  138  119  68  29  29  1 each    0
+   wire 995,394 um and 1,704,122 vias (run 12: 992,408 um, 1,689,593 vias)
 
-It had reached 43.8 GB by then, on a machine of 47 GB, with nothing
-else running.
+Run 12's took 3 h 42 min and 44.6 GB. One violation stood through nine
+iterations before the last cleared it.
+
+The ECO (flavor round), finishing, views and the lane's sign-off had not
+run at the commit that adds this section.
