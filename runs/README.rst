@@ -56,6 +56,7 @@ lane-route-12     sign-off 8             cbbbc79  -40.4       -0.44     +7.6    
 lane-route-13     global route           9a1ec70  -103.6      -8.84     -36.4   0         n/r    fitted RC, 30 ps margin; reroute after the last pass
 lane-route-13     route fix              9a1ec70  -1.6        -0.002    +10.0   0         n/r    fitted RC; clock pin slew 58.3 ps; detailed route started
 lane-route-13     detailed route         9a1ec70  n/r         n/r       n/r     n/a       0      0 violations after 22 iterations, 4 h 33 min, 45.3 GB
+lane-route-13     ECO round (flavors)    9a1ec70  -38.4       -0.04     -3.5    n/a       0      extracted; registers met (+3.5), scan_out[3] -38.4; 7 hold misses
 top-route-15      global route (20)      3e76ae6  n/a         n/a       n/a     14 edges  n/r    views of lane run 11; GRT-0116 at the lane 1 / notch corner
 top-route-15      global route (21)      record   n/a         n/a       n/a     26 edges  n/r    rate-table pins on the vertical inner edge; stopped
 top-route-15      global route (22)      record   +6.2        0.0       -6.2    0         n/r    M2 to M5 at 85% of their tracks

@@ -185,5 +185,36 @@ machine of 47 GB, with nothing else running:
 Run 12's took 3 h 42 min and 44.6 GB. One violation stood through nine
 iterations before the last cleared it.
 
-The ECO (flavor round), finishing, views and the lane's sign-off had not
-run at the commit that adds this section.
+ECO
+---
+
+The ECO stage (``make RUN=base NUM_CORES=10 eco-lane``, the flavor round)
+read the routed lane with extracted parasitics and ``eco.sdc``
+(``build/flow-lane/base/logs/5_4_eco.log``):
+
+.. code-block:: text
+
+   eco: routed database, before the ECO
+   worst slack max -38.4          (run 12: -59.9)
+   worst slack min -3.5           (run 12: +0.1)
+   tns max -481.8                 (run 12: -4,360.5)
+   [INFO FLW-0970] eco: 7 clock pins over 60 ps, worst 61.0 ps   (run 12: 10, worst 167.3 ps)
+   eco: after ECO round 1
+   worst slack max -38.4
+   worst slack min -3.5
+   tns max -38.4
+   [INFO FLW-0957] eco: 35 flavor swaps applied to the routed database
+
+Before the round the worst register endpoint read -28.3 ps
+(``u_inv/u_core/result_data[10]``). After its 35 swaps every register and
+macro endpoint meets setup (the worst at +3.5 ps, ``butterfly_in[388]``),
+and the one setup miss left is the output port ``scan_out[3]`` at
+-38.4 ps against the scan budget of ``eco.sdc``, which a flavor swap does
+not reach. Hold misses by up to 3.5 ps on seven endpoints in ``u_quant``
+and ``u_fwd`` (``stage_gx[13][2]``, ``stage_p[5][0]``, ...), which the
+flavor round does not repair. The clock pins over 60 ps are read with SS
+and FF loaded; sign-off's limit is at TT.
+
+Finishing, views and the lane's sign-off (``build/signoff/rdo_lane-9t``
+for timing alone, then ``build/signoff/rdo_lane-9``) had not ended at the
+commit that adds this section.

@@ -46,8 +46,11 @@ run 12's clock tree, with the estimates after global routing fitted to run
 12's extraction and a 30 ps setup margin there; its route fix ends at
 -1.6 ps of setup on the fitted estimate, hold +10.0 ps and clock pin slew
 58.3 ps; its detailed routing ended with no violation (22 iterations,
-4 h 33 min, 45.3 GB), and its ECO and sign-off have not ended at this
-commit. The lane's and the top's sign-off figures in the
+4 h 33 min, 45.3 GB). After its flavor round every register endpoint
+meets setup on the extracted routing (+3.5 ps worst), and the output port
+`scan_out[3]` misses its scan budget by 38.4 ps and seven endpoints miss
+hold by up to 3.5 ps (ECO report); its finishing and sign-off have not
+ended at this commit. The lane's and the top's sign-off figures in the
 table are therefore of the RTL frozen at 0cec87a (lane run 11, top run 24)
 except where a row names lane run 12 or top run 25.
 
@@ -198,8 +201,10 @@ reports are rows of `signoff/pending` or `tb/pending`:
   (`runs/lane-route-12.rst`). The first ECO's clock pin at 160.5 ps is
   buffered in the second, where clocks pass. Lane run 13 repairs on
   estimates fitted to run 12's extraction, to a 30 ps setup margin, before
-  detailed routing; its detailed routing ended with no violation, and its
-  ECO and sign-off have not ended at this commit (`runs/lane-route-13.rst`).
+  detailed routing. After its flavor ECO the registers meet setup
+  extracted (+3.5 ps), `scan_out[3]` misses its scan budget by 38.4 ps and
+  seven endpoints miss hold by up to 3.5 ps; its sign-off has not run at
+  this commit (`runs/lane-route-13.rst`).
 - Lane sign-off 7, on the first ECO of run 12, did not end its drc,
   mutants, goals, levels and record checks; sign-off 8, on the second ECO,
   ran every check (`runs/lane-route-12.rst`).
